@@ -1,0 +1,332 @@
+Interface
+=========
+
+This is what the block shows at its ports and registers. A testbench built
+from this page and the arithmetic note can check every output.
+
+Ports
+-----
+
+All ports except ``pclk``, ``preset_n`` and ``apb_*`` belong to ``clk``.
+Pins stand on the south edge in this order, west to east, and the bits of a
+bus ascend from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``preset_n``
+     - in
+     - 1
+     - APB reset, active low, asynchronous assertion
+   * - ``apb_addr``
+     - in
+     - 12
+     - byte address, bits 1:0 ignored
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - APB4 control
+   * - ``apb_wdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_strb``
+     - in
+     - 4
+     - write strobes
+   * - ``apb_prot``
+     - in
+     - 3
+     - protection type, ignored
+   * - ``apb_rdata``
+     - out
+     - 32
+     - read data, zero outside a read's access phase
+   * - ``apb_ready``
+     - out
+     - 1
+     - transfer done
+   * - ``apb_slverr``
+     - out
+     - 1
+     - error on an unmapped address
+   * - ``spec_valid``
+     - in
+     - 1
+     - spectrum beat offered
+   * - ``spec_ready``
+     - out
+     - 1
+     - spectrum beat accepted when both are high
+   * - ``spec_data``
+     - in
+     - 48
+     - Y0 I in 11:0, Y0 Q in 23:12, Y1 I in 35:24, Y1 Q in 47:36
+   * - ``coef_valid``
+     - in
+     - 1
+     - coefficient beat offered
+   * - ``coef_ready``
+     - out
+     - 1
+     - coefficient beat accepted when both are high
+   * - ``coef_data``
+     - in
+     - 128
+     - one half of a bin's 256-bit word
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - main reset, active low, asynchronous assertion
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs, 0 until the chains are stitched
+   * - ``soft_valid``
+     - out
+     - 1
+     - soft symbol on ``soft_data``
+   * - ``soft_data``
+     - out
+     - 32
+     - I in 15:0, Q in 31:16 (Q1.15); zero while ``soft_valid`` is low
+
+Every input is registered at the pins and every output comes from a
+register, except that ``spec_ready``, ``coef_ready``, ``soft_valid`` and
+``apb_ready`` are ANDed after their registers with the reset synchronizer of
+their domain.
+
+Spectra
+-------
+
+A beat is transferred at each rising edge of ``clk`` at which ``spec_valid``
+and ``spec_ready`` are both high. A block pair is 512 beats, one per bin, in
+bin order 0 to 511. The block places no other rule on the source: it may drop
+``spec_valid`` at any time and offer the next beat later.
+
+``spec_ready`` is low while any of these holds:
+
+- ``rst_n`` is low, or the reset synchronizer has not yet released;
+- no complete coefficient set is present (after ``rst_n``, until the first
+  load completes);
+- the pair count of the current packet has been accepted in full;
+- all three spectrum buffers hold pairs that are still needed;
+- pacing: the last beat of a pair is never accepted earlier than 2,048 cycles
+  after the last beat of the previous pair.
+
+Apart from these cases ``spec_ready`` is high. The pair's latency counts from
+the edge that accepts its last beat.
+
+Coefficients
+------------
+
+A load is 1,024 beats, two for each bin in bin order: beat 2k carries bits
+127:0 of bin k's word and beat 2k+1 bits 255:128. The word is laid out in
+the arithmetic note. Bin 0 carries the packet settings (stronger stream,
+modulations, pair count).
+
+``coef_ready`` is high while a load can be taken: when no complete set is
+present, or when every pair of the current packet's count has been accepted
+and has read its coefficients for the last time (its C2 job has read bin
+511). It falls after the edge that transfers the 1,024th beat. The set is then
+complete, and the next packet's pairs are accepted. A load that is cut by
+``rst_n`` is discarded, and the source starts again at beat 0 once
+``coef_ready`` is high.
+
+Requests that meet:
+
+- A coefficient load and spectra never share the store. While a load is
+  running, ``spec_ready`` is low, and pairs still in flight have finished
+  reading their coefficients.
+- Beats of a pair of the next packet wait until the load is complete. A
+  packet's pair count bounds how many pairs use its coefficients, so a pair
+  waiting upstream always gets the coefficients of its own packet, and a new
+  load can't overwrite a set that a waiting pair still needs.
+
+Soft symbols
+------------
+
+Each pair leaves as 1,024 symbols: the weaker stream's 512 from C1, then the
+stronger stream's 512 from C2, each in symbol order and each on 512
+consecutive cycles. Pairs leave in the order in which they were accepted.
+Other jobs may run between the C1 and C2 outputs of one pair. There is no
+back-pressure.
+
+The last symbol of a pair is on the port within 4,600 cycles of the edge that
+accepted the pair's last spectrum beat, counted as the number of rising edges
+after that edge up to the one that samples the last symbol.
+
+Registers
+---------
+
+Accesses follow APB4. Every access without a reset in progress takes no wait
+state: ``apb_ready`` is high in the first cycle of the access phase.
+``apb_slverr`` is high with ``apb_ready`` for an address of 0x030 or above.
+Writes to read-only registers are ignored without an error. ``apb_prot`` is
+not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46444531
+   * - 0x004
+     - ``CONTROL``
+     - W
+     - bit 0 ``CLEAR``: write 1 (with ``apb_strb[0]``) to clear the counters; reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see below
+   * - 0x00C
+     - ``PAIRS_IN``
+     - RO
+     - pairs whose last beat was accepted
+   * - 0x010
+     - ``PAIRS_OUT``
+     - RO
+     - pairs whose last soft symbol left
+   * - 0x014
+     - ``LOADS``
+     - RO
+     - complete coefficient loads
+   * - 0x018
+     - ``SATURATIONS``
+     - RO
+     - saturation events (arithmetic note)
+   * - 0x01C
+     - ``ERROR_P0S``
+     - RO
+     - error energy of the last P0S job
+   * - 0x020
+     - ``ERROR_P0W``
+     - RO
+     - error energy of the last P0W job
+   * - 0x024
+     - ``ERROR_C1``
+     - RO
+     - error energy of the last C1 job
+   * - 0x028
+     - ``ERROR_C2``
+     - RO
+     - error energy of the last C2 job
+   * - 0x02C
+     - ``LATENCY_MAX``
+     - RO
+     - largest pair latency in cycles, counted as for the port
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - ``COEF_VALID``: a complete coefficient set is present
+   * - 1
+     - ``IDLE``: no pair is in flight
+   * - 2
+     - stronger stream of the current set
+   * - 3
+     - 16-QAM flag of stream 0
+   * - 4
+     - 16-QAM flag of stream 1
+   * - 15:8
+     - pair count of the current set (0 stands for 256)
+   * - 24:16
+     - pairs of the current set still to be accepted (0 to 256)
+
+The counters wrap modulo 2^32. Error energies and ``STATUS`` are not
+counters and are not cleared by ``CLEAR``. All values start at zero after
+``rst_n``.
+
+The registers from 0x008 upwards are a snapshot of the ``clk`` domain. The
+``clk`` side copies all of them at once into a holding register and hands it
+over with a four-phase handshake, and the ``pclk`` side loads it at the rising
+request. A read therefore never mixes two snapshots, and the snapshot is at
+most 150 ns old while both clocks run.
+
+Requests that meet:
+
+- ``CLEAR`` and a counter update in the same ``clk`` cycle: the clear wins,
+  and that update is lost.
+- A second ``CLEAR`` while the first is still crossing is merged with it.
+- A read of a register while a new snapshot arrives returns the old or the
+  new snapshot, either one whole.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain.
+Each is synchronized in its own domain: assertion acts at once, release after
+two edges of the domain's clock. Every other register resets synchronously.
+
+``rst_n`` alone:
+
+- From the moment ``rst_n`` falls, ``spec_ready``, ``coef_ready`` and
+  ``soft_valid`` are low and no transfer completes on these ports.
+- Pairs in flight are dropped and the coefficient set is discarded, so the
+  first pair after the reset waits for a complete load.
+- Counters and error energies restart at zero.
+- The APB side keeps answering with the snapshot last transferred. The
+  snapshot of the reset values follows after the release.
+- ``coef_ready`` rises within four cycles after the release. A beat offered
+  in the first cycle after the release is taken once ``coef_ready`` is high.
+
+``preset_n`` alone:
+
+- From the moment ``preset_n`` falls, ``apb_ready`` is low. An access in
+  progress is extended by wait states and completes after the release.
+- The registers on the ``pclk`` side reset to zero and reload with the next
+  snapshot, within 150 ns after the release.
+- The datapath and the ``clk`` ports are untouched, and soft symbols continue
+  unchanged.
+- A ``CLEAR`` written fewer than 20 ``pclk`` cycles before ``preset_n`` falls
+  may or may not take effect.
+- An access that starts in the first cycle after the release is extended by
+  wait states until the synchronizer has released and then completes.
+
+Neither reset alone can load a snapshot or a clear of its own: a crossing
+transfers data only on a rising request, requests and acknowledges reset
+low, and the ``clk`` side keeps its holding register unchanged until the
+acknowledge of a transfer cut by its reset has fallen.
+
+Scan and test
+-------------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are
+1 and each ``scan_in[i]`` shifts through chain i to ``scan_out[i]``. Chains 0 to
+14 hold the ``clk`` registers and chain 15 the ``pclk`` registers. With
+``test_mode`` at 1 the reset synchronizers are bypassed, so that the resets
+act directly.

@@ -1,0 +1,20 @@
+// Behavioural model of the fakeram_256x128 single-port SRAM: read before write, output held while idle.
+module fakeram_256x128 (
+  output logic [128-1:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [128-1:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [128-1:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
