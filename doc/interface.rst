@@ -115,8 +115,8 @@ bus ascend from west to east.
      - 32
      - I in 15:0, Q in 31:16 (Q1.15); zero while ``soft_valid`` is low
 
-Every input is registered at the pins and every output comes from a
-register, except that ``spec_ready``, ``coef_ready``, ``soft_valid`` and
+Every ``clk`` input is registered at the pins, APB inputs are decoded within
+their 2.5 ns budget, and every output comes from a register, except that ``spec_ready``, ``coef_ready``, ``soft_valid`` and
 ``apb_ready`` are ANDed after their registers with the reset synchronizer of
 their domain.
 

@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements
+alone. Each row is a fault that was shown with a failing case, the fix now in
+the specification, and the test or run that covers it. R1 to R10 come from the
+first review of the plan, N1 and N2 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Booking each cancellation job at its earliest time left 76-cycle holes
+       on the inverse transform. At one pair per 2,048 cycles the slice ran at
+       2,162 cycles a pair, latency passed 4,600 at pair 7, and the buffers
+       filled.
+     - serious
+     - Work-conserving sequencer that books each job 48 cycles before the job
+       in front of it starts and never idles while a job is eligible; at full
+       load the frame is P0S(n), P0W(n), C2(n-1), C1(n).
+     - ``model/schedule.py`` job-level search; bench runs ``workload`` and
+       ``random_spacing``
+   * - R2
+     - The forward transform read a decision word about 10 cycles before it
+       was written, because D left out the word fill and the store's write
+       and read, and would have taken pair n-4's decisions.
+     - serious
+     - D is the sum of its terms, and the sequencer uses that figure.
+     - RTL assertion that no decision word is read before it is written in
+       the current frame; bit-exact compare of C1 and C2
+   * - R3
+     - A coefficient load was starved while spectra kept arriving, so a whole
+       packet was equalized with the old coefficients.
+     - serious
+     - Superseded by N1: the packet's pair count ends the packet, and
+       ``coef_ready`` rises once its last pair has read its coefficients.
+     - bench run ``mixed``, source always offering both ports
+   * - R4
+     - ``rst_n`` at beat 600 of a load left bins 0 to 299 new and 300 to 511
+       old for the next pair.
+     - serious
+     - A flag that ``rst_n`` clears and only a complete load sets holds
+       ``spec_ready`` low.
+     - bench run ``reset_clk`` (reset in mid-load)
+   * - R5
+     - Ready and valid outputs are synchronous-reset registers, so they
+       stayed high at the first edge after the reset was asserted.
+     - serious
+     - Each is ANDed after its register with the asynchronously asserted
+       synchronizer output.
+     - bench runs ``reset_clk`` and ``reset_apb``
+   * - R6
+     - Toggle handshakes loaded default settings or lost settings when one
+       reset pulsed alone.
+     - serious
+     - Settings travel in band with the coefficients; status and clear use
+       four-phase handshakes with requests and acknowledges reset low.
+     - bench runs ``reset_clk`` and ``reset_apb``; sign-off crossings check
+   * - R7
+     - Three pairs offered back to back filled the buffers and the third
+       pair's latency was 6,560 cycles.
+     - serious
+     - ``spec_ready`` paces the input to one pair's last bin per 2,048 cycles.
+     - bench run ``backpressure``
+   * - R8
+     - Plain radix-2 transforms need about 80,000 cells; one transform breaks
+       latency and rate.
+     - serious
+     - Radix-2^2 transforms, two of them.
+     - cell count of the first synthesis in runs/
+   * - R9
+     - A packet boundary costs about 2,600 cycles against 570 spare a pair,
+       so short packets can't be carried at full rate.
+     - serious unless the system guarantees it
+     - ``coef_ready`` rises as early as the last coefficient read; the
+       minimum packet length (five pairs a slice) is in the integration notes.
+     - bench run ``short`` prints the boundary cost
+   * - R10
+     - The ``pclk`` domain has a few hundred flops, so 16 balanced chains are
+       not possible.
+     - minor
+     - 15 balanced chains in ``clk`` and one short chain in ``pclk``.
+     - scan shift simulation and the floorplan check
+   * - N1
+     - With the coefficient port alone marking a boundary, a pair waiting
+       upstream behind pacing got the next packet's coefficients, and a load
+       offered right after the previous one overwrote it before any of its
+       pairs entered.
+     - serious
+     - The pair count in bin 0 ends a packet; exactly that many pairs are
+       accepted per load, and no further pair until the next load completes.
+     - bench runs ``mixed`` and ``short``
+   * - N2
+     - A ``clk`` reset right after the ``pclk`` side captured the status
+       request let the ``pclk`` side load a cleared or mixed word.
+     - serious
+     - The holding register is not reset, and after a ``clk`` reset the
+       request stays low until the acknowledge of the cut transfer has fallen.
+     - bench run ``reset_clk`` and the register unit test

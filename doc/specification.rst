@@ -1,0 +1,359 @@
+Tabuaeran-FDE specification
+===========================
+
+Tabuaeran-FDE is one of eight equalizer slices of the 60 GHz backhaul
+baseband. Each slice takes every eighth block pair (512 symbols on each of two
+polarizations, delivered as 512 frequency bins), applies a per-bin 2x2 MMSE
+matrix, and then runs two steps of interference cancellation, stronger stream
+first. Each step remodulates one stream's hard decisions, subtracts their
+contribution from the other stream's spectrum and slices that stream again.
+
+The block is flat, in the ASAP7 PDK, with one top module ``fde``, about
+50,000 standard cells and 13 SRAM macros, clocked at 1.125 GHz. The sign-off
+level is ``fde`` with the modes ``func`` and ``shift``.
+
+The bit-exact arithmetic is in :doc:`arithmetic`, and everything seen at the
+ports and registers in :doc:`interface`. This note covers the architecture,
+the schedule, clocking, the floorplan and the budgets.
+
+Throughput
+----------
+
+A slice must take one block pair every 2,048 cycles. Eight slices then carry
+8 x 1.125 GHz / 2,048 = 4.39 M pairs/s, against the 3.44 M pairs/s that two
+polarizations at 1.76 Gsym/s need (1.76 G / 512), so about 22% of a slice's
+time is spare for packet boundaries (570 cycles a pair at the spine's rate of
+one pair per 2,618 cycles a slice).
+
+Processing
+----------
+
+For bin k, with the received spectrum Y(k) = (Y0, Y1) and the spectrum S(k)
+of remodulated decisions, each job produces one stream's spectrum, which the
+inverse transform turns into 512 time-domain soft symbols. s is the stronger
+stream and w the weaker one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - stream out
+     - per-bin computation
+     - complex products
+   * - P0S
+     - stronger, pass 0
+     - Ms0 Y0 + Ms1 Y1
+     - 2
+   * - P0W
+     - weaker, pass 0
+     - Mw0 Y0 + Mw1 Y1
+     - 2
+   * - C1
+     - weaker, step 1
+     - Gw0 Y0 + Gw1 Y1 - Xw S(stronger from P0S)
+     - 3
+   * - C2
+     - stronger, step 2
+     - Gs0 Y0 + Gs1 Y1 - Xs S(weaker from C1)
+     - 3
+
+G is the single-stream MMSE filter that applies once the other stream is
+cancelled, and X is G times the other stream's channel column. C1 and C2 are
+the released results. P0W is computed because pass 0 transforms both
+streams, and its error energy tells software how much cancellation gains.
+
+The stronger stream, the two modulations and the packet's pair count travel
+in band, in bin 0's coefficient word, so they change exactly at a packet
+boundary and the datapath takes no setting from APB.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - macros
+     - function
+   * - spectrum buffer
+     - ``fde_spec_buf``
+     - 3 x fakeram_256x128
+     - accepts bins, keeps three block pairs, reads bins in bit-reversed order
+   * - coefficient store
+     - ``fde_coef_store``
+     - 2 x fakeram7_256x256
+     - loads 512 words a packet over two beats each, reads one word a cycle
+   * - multiply array
+     - ``fde_mul_array``
+     - none
+     - three pipelined 16x12 complex multipliers and the adder tree
+   * - inverse transform
+     - ``fde_xform`` (INVERSE = 1)
+     - 1 x fakeregfile_128x64, 2 x fakeregfile_64x64
+     - radix-2^2 single-path delay feedback, decimation in time, bit-reversed in
+   * - forward transform
+     - ``fde_xform`` (INVERSE = 0)
+     - the same set
+     - decimation in frequency, natural in, bit-reversed out
+   * - slicer and decision store
+     - ``fde_slicer``, ``fde_dec_store``
+     - 2 x fakeram7_256x32
+     - slices, measures error energy, keeps decisions, drives the soft-symbol port
+   * - remodulator
+     - ``fde_remod``
+     - none
+     - maps decisions to constellation points for the forward transform
+   * - pass sequencer
+     - ``fde_seq``
+     - none
+     - books transform jobs, owns buffer lifetimes and the load handshake
+   * - registers
+     - ``fde_regs``
+     - none
+     - APB4 slave in ``pclk``, crossings to and from ``clk``
+
+Radix-2^2 leaves three general twiddle multipliers per transform (W512, W128,
+W32) and one constant W8 stage, against six general ones for plain radix 2.
+The three longest delay lines of each transform (256, 128 and 64 samples) are
+in the 1R1W macros. The 256-sample line packs two 32-bit samples into each
+64-bit word of the 128x64, the 128-sample line does the same in a 64x64, and
+the 64-sample line keeps one sample a word. The lines of 32 samples and less
+are flip-flops. Macros, clock gates and synchronizers sit behind the wrappers
+``fde_sram_1rw``, ``fde_sram_1r1w``, ``fde_clock_gate``, ``fde_sync`` and
+``fde_reset_sync``.
+
+The transforms run free, one sample a cycle, and each stage follows a
+first-sample flag that travels with the data, so jobs may follow each other
+with any gap.
+
+Because the inverse transform takes bins in bit-reversed order and the
+forward transform emits them in that order, S(k) flows from the forward
+transform through the multiply array into the inverse transform without a
+reorder buffer. Y and the coefficients are read at bit-reversed addresses.
+Decisions leave the slicer and enter the remodulator in natural order.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+The number of streaming transforms is the parameter that moves area most. We
+use two. With one transform, its six jobs a pair fill it every cycle, each hop
+between dependent jobs takes 1,024 cycles or more, C2 starts at least 4,096
+cycles after P0S and the latency limit of 4,600 cycles breaks, and eight slices
+at 3,072 cycles a pair carry only 2.93 M pairs/s.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+     - access
+   * - spectrum buffer
+     - fakeram_256x128
+     - 3
+     - one block pair each, word w holds bins 2w and 2w+1 (96 of 128 bits)
+     - a write every other cycle from the port, a read every cycle
+   * - coefficient store
+     - fakeram7_256x256
+     - 2
+     - bins 0 to 255 and 256 to 511
+     - a write after two beats, a read every cycle
+   * - delay lines
+     - fakeregfile_128x64, fakeregfile_64x64
+     - 2 and 4
+     - see units
+     - a read and a write every cycle or every other cycle
+   * - decision store
+     - fakeram7_256x32
+     - 2
+     - one role each (stronger from P0S, weaker from C1), eight decisions a
+       word, one 64-word frame a pair in a ring of four
+     - a write every eight cycles, a read every eight cycles
+
+The three spectrum buffers form a ring. A buffer is written by one pair and
+freed once that pair's P0W and C2 jobs have both read their last bin. The
+coefficient store is written only while no pair of the previous packet will
+read it again.
+
+Schedule
+--------
+
+The inverse transform is the busy unit, with four 512-cycle jobs a pair, so
+2,048 cycles a pair is full load. The forward transform runs the two
+remodulation jobs, each a fixed offset (LEAD) ahead of its cancellation job.
+D is the time from the start of a job on the inverse transform to the
+earliest start of the job that cancels its decisions: the inverse transform's
+latency, the slicer, the eight cycles that fill a decision word, the store's
+write and read, the remodulator, LEAD and the multiply array's alignment,
+about 1,125 cycles. D is more than two jobs, so at full load a cancellation
+job starts three jobs after the job it depends on.
+
+The sequencer is work-conserving and books each job 48 cycles before the job
+in front of it starts, so that a cancellation job is known when its forward
+job must start.
+
+- At each booking, a cancellation job that is eligible by the start of its
+  slot takes the slot (C2 before C1, oldest pair first).
+- Otherwise, the first eligible job takes it: P0S of the oldest complete pair,
+  then P0W. The transform never waits for a later job while one is eligible,
+  so at full load the jobs fall into the gap-free frame P0S(n), P0W(n),
+  C2(n-1), C1(n).
+- ``spec_ready`` paces the input so that a pair's last bin is accepted no
+  sooner than 2,048 cycles after the previous pair's last bin. A burst is
+  back-pressured instead of queued.
+
+Latency at full load, from a pair's last bin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - booking lead for P0S
+     - 48
+   * - P0S start to C1 start
+     - 1,536
+   * - C1 start to C2 start
+     - 1,536
+   * - C2 through the inverse transform, slicer and output register
+     - 1,065
+   * - total
+     - 4,185 of 4,600
+
+The model's job-level search (``model/schedule.py``) runs the booking rule
+over pair spacings from 2,048 to 6,000 cycles, single late pairs and random
+sequences; its figures are recorded in runs/.
+
+Packet boundaries
+~~~~~~~~~~~~~~~~~
+
+A packet is marked by its coefficient load, and its pair count (bin 0, bits
+251:244) says how many of the following pairs use it. After a load the slice
+accepts exactly that many pairs and then no further pair until the next load
+completes. ``coef_ready`` rises once every pair of the count has been
+accepted and has read its coefficients for the last time (its C2 has read bin
+511). The count keeps a pair that waits upstream with the coefficients of its
+own packet, whatever the order in which the estimator offers loads and
+spectra.
+
+A boundary costs about 2,600 cycles of a slice's time (the old packet's last
+coefficient reads, the load of 1,024 beats and the next pair's bins), against
+570 spare cycles a pair at the spine's rate. Eight slices therefore keep up
+only with packets of at least five pairs a slice (40 block pairs); the
+integration notes state that minimum.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 0.8888 ns (1.125 GHz)
+     - port ``clk``
+   * - ``pclk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - port ``pclk``
+   * - both, in shift mode
+     - 10 ns (100 MHz)
+     - the same ports
+
+The modes are ``func`` and ``shift``, with constraints in
+``constraints/func.sdc`` and ``constraints/shift.sdc``. The shift mode holds
+``scan_en`` and ``test_mode`` at 1 by case analysis. Its port budgets are 40%
+of the shift period each way, because the requirements give none.
+
+``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain. Each
+is synchronized in its own domain (asserted at once, released on the clock),
+and every other register resets synchronously, because the kit's scan flop has
+no asynchronous reset. ``spec_ready``, ``coef_ready``, ``soft_valid`` and
+``apb_ready`` are each ANDed after their output register with the
+synchronizer output, so no port accepts or offers a transfer from the moment
+its reset is asserted.
+
+Only two things cross between the clocks: the status snapshot from ``clk``
+to ``pclk`` and the counter clear from ``pclk`` to ``clk``. Both use a
+four-phase handshake through ``fde_sync``, whose request and acknowledge reset
+low, and data is taken only on a rising request. The ``clk`` side's holding
+register is not reset, and after a ``clk`` reset the request stays low until
+the acknowledge of a transfer cut by the reset has fallen, so the ``pclk``
+side never loads a cleared or mixed word.
+
+Scan is full. Every flop is a scan flop except the four reset synchronizer
+stages. There are 16 chains: 15 balanced chains in ``clk`` and one short chain
+in ``pclk``, stitched by location after the first global placement, none
+ending on a synchronizer's first stage. Clock gates (``fde_clock_gate``, the
+kit's ICGx1 with its test enable on ``scan_en``) sit on each transform, the
+third multiplier, the coefficient write path and the register banks.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle, long side south, at 54% utilization of the
+core, with signal routing on M2 to M7. The outline is derived from the
+synthesized netlist in runs/ and is frozen with the RTL.
+
+- All 13 macros stand along the north edge, so the south band stays open for
+  logic and pins. Macro pins are on one vertical edge, so macros are placed in
+  facing pairs (R0 beside MY) across vertical channels that carry their
+  buses south.
+- From west to east: register and APB logic under no macro at the west end,
+  the three spectrum buffers, the two coefficient stores facing one channel,
+  the forward transform's three delay macros, the inverse transform's three
+  delay macros, and the two decision-store macros at the east end above the
+  slicer.
+- The multiply array sits under the coefficient stores, the inverse
+  transform's butterflies under their own macros, and the forward transform's
+  butterflies between the decision store and the multiply array, so the data
+  ring (multiply array, inverse transform, slicer, decision store,
+  remodulator, forward transform, multiply array) runs east and back without
+  crossing the die.
+- All pins are on the south edge, in the spine's order west to east: APB,
+  spectra, coefficients, clock and scan, soft symbols. Bits ascend west to
+  east, I before Q. The input registers of the spectra and coefficient ports
+  sit at their pins.
+
+Macro area is 12,000 um2 (3 x 1,404, 2 x 2,793, 2 x 281, 4 x 234 and 2 x 351).
+
+Power grid
+~~~~~~~~~~
+
+Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 and M8 whose M8
+straps are the block's supply pins. Static IR drop must stay within 2% per
+rail (12.6 mV at 0.63 V), with the SRAM powers that the requirements give for
+IR analysis: 6 mW per 256x256, 4 mW per 256x128, 2 mW per 1R1W macro and 1 mW
+per 256x32, 34 mW in all. The block is one level of the chip's grid, so its
+share of the chip's drop budget is set by chip integration; the 2% limit is
+the block's own.
+
+Timing budget
+-------------
+
+At the slow corner a stage has 888.8 ps, less 25 ps of uncertainty and 5%
+derate, so about 740 ps of logic and wire after the clock-to-output. An SRAM
+read takes 218 ps in its typical-only view, which sign-off derates by 10%, so
+every macro output goes straight into a flop. Each complex multiplier has
+three stages and each butterfly two. Figures that rest on the fakeram views
+are estimates.
+
+Port budgets: spectra 356 ps in, coefficients 400 ps in (the estimator sits
+farther down the spine), soft symbols and other outputs 356 ps, APB 2.5 ns
+each way, all counted from the mean clock arrival at the registers.
+
+Verification
+------------
+
+The bit-exact reference model (``model/``) comes before the RTL and writes
+stimulus and expected results for each test case into ``tests/cases/``. The
+self-checking testbench (``tb/``) is written from this specification,
+compares every soft symbol bit for bit, checks the port rules of
+:doc:`interface`, and measures throughput and latency; its runs are listed in
+``tb/README.rst``.
