@@ -101,5 +101,7 @@ first review of the plan, N1 and N2 from a second one.
        request let the ``pclk`` side load a cleared or mixed word.
      - serious
      - The holding register is not reset, and after a ``clk`` reset the
-       request stays low until the acknowledge of the cut transfer has fallen.
+       request stays low and the held word unchanged for 33 cycles and then
+       until the acknowledge is low. The acknowledge rule alone failed the
+       case in 40 of 40 unit-test runs.
      - bench run ``reset_clk`` and the register unit test

@@ -268,20 +268,23 @@ not used.
      - pairs of the current set still to be accepted (0 to 256)
 
 The counters wrap modulo 2^32. Error energies and ``STATUS`` are not
-counters and are not cleared by ``CLEAR``. All values start at zero after
+cleared by ``CLEAR``. All values start at zero after
 ``rst_n``.
 
 The registers from 0x008 upwards are a snapshot of the ``clk`` domain. The
 ``clk`` side copies all of them at once into a holding register and hands it
 over with a four-phase handshake, and the ``pclk`` side loads it at the rising
-request. A read therefore never mixes two snapshots, and the snapshot is at
-most 150 ns old while both clocks run.
+request. A read therefore never mixes two snapshots, and in functional mode
+the snapshot is at most 150 ns old (55 ns by design).
 
 Requests that meet:
 
 - ``CLEAR`` and a counter update in the same ``clk`` cycle: the clear wins,
   and that update is lost.
-- A second ``CLEAR`` while the first is still crossing is merged with it.
+- A ``CLEAR`` that completes while an earlier one awaits its acknowledge is
+  merged with it. Any other ``CLEAR`` clears the counters once, within 50 ns
+  of its completion.
+- ``CLEAR`` also sets ``LATENCY_MAX`` to zero.
 - A read of a register while a new snapshot arrives returns the old or the
   new snapshot, either one whole.
 
@@ -300,7 +303,9 @@ two edges of the domain's clock. Every other register resets synchronously.
   first pair after the reset waits for a complete load.
 - Counters and error energies restart at zero.
 - The APB side keeps answering with the snapshot last transferred. The
-  snapshot of the reset values follows after the release.
+  snapshot of the reset values follows within 100 ns after the release.
+- A ``CLEAR`` in flight when ``rst_n`` is asserted may act again just after
+  the release, on counters that are zero by then.
 - ``coef_ready`` rises within four cycles after the release. A beat offered
   in the first cycle after the release is taken once ``coef_ready`` is high.
 
@@ -318,9 +323,11 @@ two edges of the domain's clock. Every other register resets synchronously.
   wait states until the synchronizer has released and then completes.
 
 Neither reset alone can load a snapshot or a clear of its own: a crossing
-transfers data only on a rising request, requests and acknowledges reset
-low, and the ``clk`` side keeps its holding register unchanged until the
-acknowledge of a transfer cut by its reset has fallen.
+transfers data only on a rising request, and requests and acknowledges reset
+low. After a ``clk`` reset the ``clk`` side keeps its request low and its
+holding register unchanged for 33 ``clk`` cycles after the release, longer
+than a request caught by the ``pclk`` synchronizer needs to load, and then
+until the acknowledge is low. The holding register is never reset.
 
 Scan and test
 -------------

@@ -283,9 +283,12 @@ Only two things cross between the clocks: the status snapshot from ``clk``
 to ``pclk`` and the counter clear from ``pclk`` to ``clk``. Both use a
 four-phase handshake through ``fde_sync``, whose request and acknowledge reset
 low, and data is taken only on a rising request. The ``clk`` side's holding
-register is not reset, and after a ``clk`` reset the request stays low until
-the acknowledge of a transfer cut by the reset has fallen, so the ``pclk``
-side never loads a cleared or mixed word.
+register is not reset. After a ``clk`` reset the request stays low and the
+holding register unchanged for 33 ``clk`` cycles after the release (more than
+twice the 2 pclk + 3 clk cycles that a request caught by the ``pclk``
+synchronizer needs to load), and then until the acknowledge is low, so the
+``pclk`` side never loads a cleared or mixed word. The wait is needed because
+the acknowledge of the cut transfer may not have risen yet at the release.
 
 Scan is full. Every flop is a scan flop except the four reset synchronizer
 stages. There are 16 chains: 15 balanced chains in ``clk`` and one short chain

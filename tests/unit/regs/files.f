@@ -1,0 +1,7 @@
+../../../rtl/fde_pkg.sv
+../../../rtl/fde_sync.sv
+../../../rtl/fde_reset_sync.sv
+../../../rtl/fde_status_cdc.sv
+../../../rtl/fde_clear_cdc.sv
+../../../rtl/fde_regs.sv
+tb_regs.sv
