@@ -217,8 +217,10 @@ and a twiddle product is requantized as::
     re = sat16(round_shift(a.re*w.re - a.im*w.im, 14))
     im = sat16(round_shift(a.re*w.im + a.im*w.re, 14))
 
-Multiplication by 1, -j and +j is exact and needs no rounding. Positions whose
-exponent e is 0 are passed unchanged.
+Multiplication by -j or +j swaps the components and negates one, so it needs
+no rounding, but a negated -32768 saturates to 32767 and counts as one
+saturation event. Positions whose twiddle exponent e is 0 are passed
+unchanged.
 
 Butterfly scaling
 ~~~~~~~~~~~~~~~~~
