@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, against the requirements
 alone. Each row is a fault that was shown with a failing case, the fix now in
 the specification, and the test or run that covers it. R1 to R10 come from the
-first review of the plan, N1 and N2 from a second one.
+first review of the plan, N1 and N2 from a second one, and N3 from the
+model's job-level search of the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +22,9 @@ first review of the plan, N1 and N2 from a second one.
        2,162 cycles a pair, latency passed 4,600 at pair 7, and the buffers
        filled.
      - serious
-     - Work-conserving sequencer that books each job 48 cycles before the job
-       in front of it starts and never idles while a job is eligible; at full
-       load the frame is P0S(n), P0W(n), C2(n-1), C1(n).
+     - A work-conserving sequencer was planned; it failed in turn (N3) and
+       was replaced by the slot grid, which gives the gap-free frame P0S(n),
+       P0W(n), C2(n-1), C1(n) at full load.
      - ``model/schedule.py`` job-level search; bench runs ``workload`` and
        ``random_spacing``
    * - R2
@@ -105,3 +106,15 @@ first review of the plan, N1 and N2 from a second one.
        until the acknowledge is low. The acknowledge rule alone failed the
        case in 40 of 40 unit-test runs.
      - bench run ``reset_clk`` and the register unit test
+   * - N3
+     - The work-conserving booking rule of R1, run in the model's job-level
+       search: a single late pair completed while a cancellation job was
+       booked ahead, waited behind it, and at full load the lag never
+       recovered. Worst latency 4,800 cycles (4,877 with D = 1,150).
+     - serious
+     - Fixed 512-cycle slot grid. A pair's slots are booked when its last beat
+       is accepted (P0S at s, C1 at s+3, C2 at s+6), and the last beat is
+       accepted only when s is at most 348 cycles away, so latency is bounded
+       by 4,485 cycles for every arrival pattern.
+     - ``model/schedule.py`` (both rules); bench runs ``workload``,
+       ``random_spacing`` and ``backpressure``

@@ -136,7 +136,10 @@ bin order 0 to 511. The block places no other rule on the source: it may drop
 - the pair count of the current packet has been accepted in full;
 - all three spectrum buffers hold pairs that are still needed;
 - pacing: the last beat of a pair is never accepted earlier than 2,048 cycles
-  after the last beat of the previous pair.
+  after the last beat of the previous pair;
+- the last beat of a pair waits for the sequencer's acceptance window, in
+  which the pair's jobs can be booked (see the specification), for at most
+  800 cycles after pacing allows it.
 
 Apart from these cases ``spec_ready`` is high. The pair's latency counts from
 the edge that accepts its last beat.

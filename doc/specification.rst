@@ -183,39 +183,44 @@ read it again.
 Schedule
 --------
 
-The inverse transform is the busy unit, with four 512-cycle jobs a pair, so
-2,048 cycles a pair is full load. The forward transform runs the two
-remodulation jobs, each a fixed offset (LEAD) ahead of its cancellation job.
-D is the time from the start of a job on the inverse transform to the
-earliest start of the job that cancels its decisions: the inverse transform's
-latency, the slicer, the eight cycles that fill a decision word, the store's
-write and read, the remodulator, LEAD and the multiply array's alignment,
-about 1,125 cycles. D is more than two jobs, so at full load a cancellation
-job starts three jobs after the job it depends on.
+The inverse transform is the busy unit, with four 512-cycle jobs a pair
+(P0S, P0W, C1, C2), so 2,048 cycles a pair is full load. The forward transform
+runs the two remodulation jobs, each a fixed offset (LEAD) ahead of its
+cancellation job. D is the time from the start of a job on the inverse
+transform to the earliest start of the job that cancels its decisions: the
+inverse transform's latency, the slicer, the eight cycles that fill a decision
+word, the store's write and read, the remodulator and LEAD, about 1,125 cycles.
+D is more than two jobs and less than three, so a cancellation job starts three
+jobs after the job it depends on.
 
-The sequencer is work-conserving and books each job 48 cycles before the job
-in front of it starts, so that a cancellation job is known when its forward
-job must start.
+The inverse transform works on a fixed grid of 512-cycle slots, and every job
+fills one slot. A pair is booked when its last beat is accepted at cycle t:
 
-- At each booking, a cancellation job that is eligible by the start of its
-  slot takes the slot (C2 before C1, oldest pair first).
-- Otherwise, the first eligible job takes it: P0S of the oldest complete pair,
-  then P0W. The transform never waits for a later job while one is eligible,
-  so at full load the jobs fall into the gap-free frame P0S(n), P0W(n),
-  C2(n-1), C1(n).
-- ``spec_ready`` paces the input so that a pair's last bin is accepted no
+- P0S(n) takes the first slot s that starts 48 or more cycles after t,
+  C1(n) the slot s+3 and C2(n) the slot s+6, and P0W(n) the first free one of
+  s+1 and s+2.
+- The last beat is accepted only in a cycle for which these slots are free and
+  s starts no more than 348 cycles after t. ``spec_ready`` is held low for a
+  pair's last beat until then. This acceptance window bounds the wait for P0S
+  whatever the arrival pattern, and any lag stays upstream, where it costs no
+  latency.
+- ``spec_ready`` also paces the input so that a pair's last bin is accepted no
   sooner than 2,048 cycles after the previous pair's last bin. A burst is
-  back-pressured instead of queued.
+  therefore back-pressured instead of queued.
 
-Latency at full load, from a pair's last bin:
+At full load the slots fall into the frame P0S(n), P0W(n), C2(n-1), C1(n), and
+a later pair's slots never fall before an earlier pair's C2, so soft symbols
+leave in pair order.
+
+Latency from a pair's last bin:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cycles
-   * - booking lead for P0S
-     - 48
+   * - acceptance to the P0S slot
+     - 48 to 348
    * - P0S start to C1 start
      - 1,536
    * - C1 start to C2 start
@@ -223,11 +228,15 @@ Latency at full load, from a pair's last bin:
    * - C2 through the inverse transform, slicer and output register
      - 1,065
    * - total
-     - 4,185 of 4,600
+     - 4,185 to 4,485 of 4,600
 
-The model's job-level search (``model/schedule.py``) runs the booking rule
-over pair spacings from 2,048 to 6,000 cycles, single late pairs and random
-sequences; its figures are recorded in runs/.
+A first rule without the slot grid, which booked each job work-conserving
+48 cycles before the job in front of it, missed the limit: the model's
+job-level search (``model/schedule.py``) found 4,800 cycles for a single late
+pair, because a pair that completed while a cancellation job was booked ahead
+waited behind it, and at full load that lag never recovered. The search of the
+slot-grid rule over pair spacings from 2,048 to 6,000 cycles, single late
+pairs, random sequences and packet boundaries is recorded in runs/.
 
 Packet boundaries
 ~~~~~~~~~~~~~~~~~
