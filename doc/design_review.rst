@@ -114,7 +114,7 @@ model's job-level search of the sequencer.
      - serious
      - Fixed 512-cycle slot grid. A pair's slots are booked when its last beat
        is accepted (P0S at s, C1 at s+3, C2 at s+6), and the last beat is
-       accepted only when s is at most 348 cycles away, so latency is bounded
-       by 4,485 cycles for every arrival pattern.
+       accepted only when s is at most 148 cycles away, so latency is bounded
+       by about 4,285 cycles for every arrival pattern.
      - ``model/schedule.py`` (both rules); bench runs ``workload``,
        ``random_spacing`` and ``backpressure``

@@ -115,10 +115,12 @@ bus ascend from west to east.
      - 32
      - I in 15:0, Q in 31:16 (Q1.15); zero while ``soft_valid`` is low
 
-Every ``clk`` input is registered at the pins, APB inputs are decoded within
-their 2.5 ns budget, and every output comes from a register, except that ``spec_ready``, ``coef_ready``, ``soft_valid`` and
-``apb_ready`` are ANDed after their registers with the reset synchronizer of
-their domain.
+Every ``clk`` input goes straight into a register at the pins, except that
+``spec_valid`` and ``coef_valid`` also select the next value of their ready
+register. APB inputs are decoded within their 2.5 ns budget. Every output
+comes from a register, and ``spec_ready``, ``coef_ready``, ``soft_valid``,
+``soft_data`` and ``apb_ready`` are then ANDed with the reset synchronizer of
+their domain, so that they fall at once when the reset is asserted.
 
 Spectra
 -------
@@ -139,7 +141,7 @@ bin order 0 to 511. The block places no other rule on the source: it may drop
   after the last beat of the previous pair;
 - the last beat of a pair waits for the sequencer's acceptance window, in
   which the pair's jobs can be booked (see the specification), for at most
-  800 cycles after pacing allows it.
+  1,000 cycles after pacing allows it.
 
 Apart from these cases ``spec_ready`` is high. The pair's latency counts from
 the edge that accepts its last beat.
@@ -258,7 +260,8 @@ not used.
    * - 0
      - ``COEF_VALID``: a complete coefficient set is present
    * - 1
-     - ``IDLE``: no pair is in flight
+     - ``IDLE``: no pair is in flight (from its first accepted beat to its
+       last soft symbol)
    * - 2
      - stronger stream of the current set
    * - 3

@@ -200,7 +200,7 @@ fills one slot. A pair is booked when its last beat is accepted at cycle t:
   C1(n) the slot s+3 and C2(n) the slot s+6, and P0W(n) the first free one of
   s+1 and s+2.
 - The last beat is accepted only in a cycle for which these slots are free and
-  s starts no more than 348 cycles after t. ``spec_ready`` is held low for a
+  s starts no more than 148 cycles after t. ``spec_ready`` is held low for a
   pair's last beat until then. This acceptance window bounds the wait for P0S
   whatever the arrival pattern, and any lag stays upstream, where it costs no
   latency.
@@ -220,7 +220,7 @@ Latency from a pair's last bin:
    * - part
      - cycles
    * - acceptance to the P0S slot
-     - 48 to 348
+     - 48 to 148
    * - P0S start to C1 start
      - 1,536
    * - C1 start to C2 start
@@ -228,7 +228,7 @@ Latency from a pair's last bin:
    * - C2 through the inverse transform, slicer and output register
      - 1,065
    * - total
-     - 4,185 to 4,485 of 4,600
+     - 4,185 to 4,285 of 4,600
 
 A first rule without the slot grid, which booked each job work-conserving
 48 cycles before the job in front of it, missed the limit: the model's

@@ -6,7 +6,31 @@ package fde_pkg;
   localparam int INDEX_BITS = 9;
 
   // PIPELINE DEPTHS
-  localparam int XFORM_LATENCY = 540;      // in_first to out_first of either transform
+  localparam int XFORM_LATENCY = 538;      // in_first to out_first of either transform
+
+  // SEQUENCER TIMING
+  localparam int JOB_CYCLES = POINTS;
+  localparam int TIME_BITS = 16;
+  localparam int READ_STAGES = 4;          // read position to multiplier operands
+  localparam int MULTIPLY_STAGES = 3;      // operands to inverse transform input
+  localparam int SLICE_STAGES = 4;         // inverse transform output to decision store write
+  localparam int WORD_FILL = 7;            // symbols after the first of a decision word
+  localparam int DECISION_READ_STAGES = 2; // forward job start to decision store read
+  localparam int REMOD_STAGES = 5;         // forward job start to forward transform input
+  localparam int LEAD = REMOD_STAGES + XFORM_LATENCY + 1 - READ_STAGES;
+  localparam int READY = READ_STAGES + MULTIPLY_STAGES + XFORM_LATENCY + WORD_FILL + SLICE_STAGES
+                         + 1 - DECISION_READ_STAGES;
+  localparam int D = READY + LEAD;
+  localparam int PACING = 2048;
+
+  // SLOT GRID
+  // A pair's last beat is taken only between these phases of a slot, so that its P0S slot starts
+  // 48 to 148 cycles later.
+  localparam int WINDOW_FIRST = JOB_CYCLES - 148;
+  localparam int WINDOW_LAST = JOB_CYCLES - 48;
+  localparam int FORWARD_SLOTS = (LEAD + JOB_CYCLES - 1) / JOB_CYCLES;
+  localparam int FORWARD_PHASE = FORWARD_SLOTS * JOB_CYCLES - LEAD;
+  localparam int COEF_BEATS = 1024;
 
   // JOB KINDS
   typedef enum logic [1:0] {
