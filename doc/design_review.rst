@@ -80,7 +80,8 @@ model's job-level search of the sequencer.
        so short packets can't be carried at full rate.
      - serious unless the system guarantees it
      - ``coef_ready`` rises as early as the last coefficient read; the
-       minimum packet length (five pairs a slice) is in the integration notes.
+       minimum packet length is in the integration notes (eight pairs a slice
+       since the slot grid, whose boundary costs up to 4,100 cycles).
      - bench run ``short`` prints the boundary cost
    * - R10
      - The ``pclk`` domain has a few hundred flops, so 16 balanced chains are

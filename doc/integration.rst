@@ -24,9 +24,9 @@ Estimator and spine
   once per packet over the coefficient port (1,024 beats), with the stronger
   stream, the two modulations and the number of pairs this slice equalizes
   with them in bin 0. The estimator must give each slice its own pair count.
-- A packet boundary costs a slice about 2,600 cycles, against 570 spare
+- A packet boundary costs a slice 3,500 to 4,100 cycles, against 570 spare
   cycles a pair at the spine's rate of 1.76 Gsym/s. Eight slices keep up
-  only with packets of at least five pairs a slice (40 block pairs). Shorter
+  only with packets of at least eight pairs a slice (64 block pairs). Shorter
   packets are equalized correctly, but the spine must then hold spectra back.
 - Spectra must be scaled as the arithmetic note states (Y = a (H S + n) with
   a = 0.177). A spectrum that is much louder saturates the inverse

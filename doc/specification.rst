@@ -250,11 +250,11 @@ accepted and has read its coefficients for the last time (its C2 has read bin
 own packet, whatever the order in which the estimator offers loads and
 spectra.
 
-A boundary costs about 2,600 cycles of a slice's time (the old packet's last
-coefficient reads, the load of 1,024 beats and the next pair's bins), against
-570 spare cycles a pair at the spine's rate. Eight slices therefore keep up
-only with packets of at least five pairs a slice (40 block pairs); the
-integration notes state that minimum.
+A boundary costs 3,500 to 4,100 cycles of a slice's time (the last pair's C2
+slot, the load of 1,024 beats, the next pair's bins and its wait for a
+window), against 570 spare cycles a pair at the spine's rate. Eight slices
+therefore keep up only with packets of at least eight pairs a slice (64 block
+pairs); the integration notes state that minimum.
 
 Clocks, resets and modes
 ------------------------
