@@ -143,8 +143,9 @@ bin order 0 to 511. The block places no other rule on the source: it may drop
   which the pair's jobs can be booked (see the specification), for at most
   1,000 cycles after pacing allows it.
 
-Apart from these cases ``spec_ready`` is high. The pair's latency counts from
-the edge that accepts its last beat.
+Apart from these cases ``spec_ready`` is high, at the latest 4 cycles after
+the last of them ends. The pair's latency counts from the edge that accepts
+its last beat.
 
 Coefficients
 ------------
@@ -188,8 +189,10 @@ after that edge up to the one that samples the last symbol.
 Registers
 ---------
 
-Accesses follow APB4. Every access without a reset in progress takes no wait
-state: ``apb_ready`` is high in the first cycle of the access phase.
+Accesses follow APB4. Every access takes no wait state (``apb_ready`` is high
+in the first cycle of the access phase) unless ``preset_n`` is asserted or
+its synchronizer has not yet released. ``rst_n`` does not stall APB
+accesses.
 ``apb_slverr`` is high with ``apb_ready`` for an address of 0x030 or above.
 Writes to read-only registers are ignored without an error. ``apb_prot`` is
 not used.
@@ -274,8 +277,9 @@ not used.
      - pairs of the current set still to be accepted (0 to 256)
 
 The counters wrap modulo 2^32. Error energies and ``STATUS`` are not
-cleared by ``CLEAR``. All values start at zero after
-``rst_n``.
+cleared by ``CLEAR``. After ``rst_n`` the counters, error energies and
+``LATENCY_MAX`` start at zero, and ``STATUS`` shows ``IDLE`` at 1 and
+``COEF_VALID`` at 0.
 
 The registers from 0x008 upwards are a snapshot of the ``clk`` domain. The
 ``clk`` side copies all of them at once into a holding register and hands it

@@ -143,7 +143,6 @@ module fde_seq
   logic [2:0]  in_flight;
   logic [2:0]  busy_next;
   logic        pace_done;
-  logic        pace_done_next;
   logic        load_finishing;
   logic        first_beat;
   logic        last_beat;
@@ -153,7 +152,6 @@ module fde_seq
 
   assign busy_next = busy & ~freed;
   assign pace_done = pace_count == PACE_DONE;
-  assign pace_done_next = pace_count >= 11'(PACING - 2);
   assign load_finishing = coef_transfer & (coef_count == 10'(COEF_BEATS - 1));
   assign first_beat = spec_transfer & (beat_count == 9'd0);
   assign last_beat = spec_transfer & (beat_count == 9'd511);
@@ -185,14 +183,14 @@ module fde_seq
     if (beat_count == 9'd0) begin
       ready_hold = set_valid & (pairs_left != 9'd0) & ~busy_next[write_buffer];
     end else if (beat_count == 9'd511) begin
-      ready_hold = pace_done_next & window_next & slots_free;
+      ready_hold = pace_done & window_next & slots_free;
     end else begin
       ready_hold = 1'b1;
     end
     if (beat_count == 9'd511) begin
       ready_after_beat = (pairs_left > 9'd1) & ~busy_next[buffer_next(write_buffer)];
     end else if (beat_count == 9'd510) begin
-      ready_after_beat = pace_done_next & window_next & slots_free;
+      ready_after_beat = pace_done & window_next & slots_free;
     end else begin
       ready_after_beat = 1'b1;
     end
@@ -302,6 +300,7 @@ module fde_seq
 
   assert property (@(posedge clk) disable iff (!reset_n)
     last_beat |-> (phase >= 9'(WINDOW_FIRST)) && (phase <= 9'(WINDOW_LAST)) && slots_free);
+  assert property (@(posedge clk) disable iff (!reset_n) last_beat |-> $past(pace_done));
 
   // BUFFER UPDATES
   always_ff @(posedge clk) begin
