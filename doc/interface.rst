@@ -140,8 +140,11 @@ bin order 0 to 511. The block places no other rule on the source: it may drop
 - pacing: the last beat of a pair is never accepted earlier than 2,048 cycles
   after the last beat of the previous pair;
 - the last beat of a pair waits for the sequencer's acceptance window, in
-  which the pair's jobs can be booked (see the specification), for at most
-  1,000 cycles after pacing allows it.
+  which the pair's jobs can be booked (see the specification). While the
+  source offers it, the last beat is accepted within 1,000 cycles from the
+  first cycle in which it is the next beat and no other reason holds; a
+  window that the source lets pass with ``spec_valid`` low starts the count
+  again.
 
 Apart from these cases ``spec_ready`` is high, at the latest 4 cycles after
 the last of them ends. The pair's latency counts from the edge that accepts
@@ -190,8 +193,9 @@ Registers
 ---------
 
 Accesses follow APB4. Every access takes no wait state (``apb_ready`` is high
-in the first cycle of the access phase) unless ``preset_n`` is asserted or
-its synchronizer has not yet released. ``rst_n`` does not stall APB
+in the first cycle of the access phase) unless ``preset_n`` is asserted, or
+was released fewer than four ``pclk`` edges earlier (two for the
+synchronizer, one for the response register). ``rst_n`` does not stall APB
 accesses.
 ``apb_slverr`` is high with ``apb_ready`` for an address of 0x030 or above.
 Writes to read-only registers are ignored without an error. ``apb_prot`` is
@@ -278,8 +282,9 @@ not used.
 
 The counters wrap modulo 2^32. Error energies and ``STATUS`` are not
 cleared by ``CLEAR``. After ``rst_n`` the counters, error energies and
-``LATENCY_MAX`` start at zero, and ``STATUS`` shows ``IDLE`` at 1 and
-``COEF_VALID`` at 0.
+``LATENCY_MAX`` start at zero, and ``STATUS`` shows ``IDLE`` at 1 and every
+other field at 0 until the first load completes. Bits of ``STATUS`` that the
+table does not list read 0.
 
 The registers from 0x008 upwards are a snapshot of the ``clk`` domain. The
 ``clk`` side copies all of them at once into a holding register and hands it
@@ -316,8 +321,9 @@ two edges of the domain's clock. Every other register resets synchronously.
   snapshot of the reset values follows within 100 ns after the release.
 - A ``CLEAR`` in flight when ``rst_n`` is asserted may act again just after
   the release, on counters that are zero by then.
-- ``coef_ready`` rises within four cycles after the release. A beat offered
-  in the first cycle after the release is taken once ``coef_ready`` is high.
+- ``coef_ready`` rises within four cycles after ``rst_n`` rises. A beat
+  offered in the first cycle after the release is taken once ``coef_ready``
+  is high.
 
 ``preset_n`` alone:
 
@@ -330,7 +336,8 @@ two edges of the domain's clock. Every other register resets synchronously.
 - A ``CLEAR`` written fewer than 20 ``pclk`` cycles before ``preset_n`` falls
   may or may not take effect.
 - An access that starts in the first cycle after the release is extended by
-  wait states until the synchronizer has released and then completes.
+  wait states until one ``pclk`` cycle after the synchronizer has released,
+  and then completes.
 
 Neither reset alone can load a snapshot or a clear of its own: a crossing
 transfers data only on a rising request, and requests and acknowledges reset
