@@ -209,9 +209,12 @@ module fde_slicer
 
   assign keep_decisions = error_valid & (error_kind == JOB_P0S || error_kind == JOB_C1);
 
-  always_ff @(posedge clk) begin
-    if (keep_decisions) begin
-      word_fill[4*error_position[2:0] +: 4] <= error_code;
+  // One enable a nibble: a part-select at a variable offset was read differently by the tools.
+  for (genvar slot = 0; slot < 7; slot++) begin : g_fill
+    always_ff @(posedge clk) begin
+      if (keep_decisions && error_position[2:0] == 3'(slot)) begin
+        word_fill[4*slot +: 4] <= error_code;
+      end
     end
   end
 
