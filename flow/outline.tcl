@@ -1,0 +1,51 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CELL AND MACRO AREA
+# Flops count at the size of their scan twins, which replace them right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^DFFHQN(x[0-9])(_ASAP7_75t_[A-Z]+)$} $name -> size flavor]} {
+    set twin [$db findMaster SDFH$size$flavor]
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# TAPS
+# One tap every 25 um of each row, and one at each end.
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set row_height [expr {double([$tap getHeight]) / $dbu}]
+
+# CORE AND DIE
+# The die is 2:1, and its core holds the cells, taps and macros at the target utilization.
+set utilization $::env(FDE_UTILIZATION)
+set margin $::env(FDE_CORE_MARGIN)
+set tap_share 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+  # (2h + 2m)(h) = core area with the die at 2:1: core width is 2 * core height + 2 * margin
+  set core_height [expr {(-$margin + sqrt($margin * $margin + 2.0 * $core_area)) / 2.0}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set core_width [expr {2.0 * $core_height + 2.0 * $margin}]
+  set rows [expr {round($core_height / $row_height)}]
+  set taps [expr {$rows * (2 + $core_width / 25.0)}]
+  set tap_share [expr {$taps * $tap_area / ($core_width * $core_height)}]
+}
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+puts [format "Outline: cells %.0f um2 (scan size), macros %.0f um2, taps %.1f%%, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area [expr {100 * $tap_share}] $core_width $core_height $die_width $die_height]
