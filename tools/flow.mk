@@ -54,6 +54,8 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_4_place_resized.odb tools/export.tcl
 # eqcheck refuses paths through the build link, so it works in the real folder.
 EQ_WORK = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
 
+# The reference holds x only where an index could pass the end of a table or of a three-entry
+# array, which no reachable state does, so synthesis may choose any value there (golden_x).
 equivalence: $(PLACED_DEF)
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
 	$(SYNTHESIS) ref --top fde $(foreach lib,$(call flow_variable,SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
@@ -65,12 +67,87 @@ equivalence: $(PLACED_DEF)
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/placed.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: 'fde'" "verilog_design2_top: 'fde'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call flow_variable,SLOW_LIB_FILES),'$(lib)'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" \
 	  "clock: [clk, pclk]" "control_rule: off" "constants: {scan_en: 0, test_mode: 0}" \
 	  "reset: {rst_n: 0, preset_n: 0}" "reset_cycles: 4" "unset_registers: chosen_after_reset" \
-	  "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1800" \
+	  "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1200" \
 	  "report_json: report.json" "log_file: eqcheck.log" > $(EQ_WORK)/job.yaml
 	cd $(EQ_WORK) && $(EQUIVALENCE) --config job.yaml
 
 comma := ,
 space := $(subst ,, )
+
+# LAYOUT AFTER PLACEMENT
+# Each stage starts from the database that the one before saved, and is redone only when that
+# database or its own hooks change. The do- targets of the stock flow skip its own dependency
+# checks, which would reach back to synthesis.
+FLOW_STAGE = $(ORFS) $(FLOW_SYNTH_RESULTS)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(FLOW_STAGE) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_finish.tcl constraints/func.sdc
+	$(FLOW_STAGE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_STAGE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_LOGS)/6_report.log: $(FLOW_RESULTS)/5_route.odb flow/final_rc.tcl flow/final_corners.tcl
+	$(FLOW_STAGE) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_LOGS)/6_report.log
+	$(FLOW_STAGE) do-gds
+
+# HAND-OFF VIEWS
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+FINAL_NETLIST := $(BUILD)/final.v
+FINAL_SDC := $(BUILD)/final.sdc
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SDC): $(FLOW_LOGS)/6_report.log
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_SDC)
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+# SIMULATION
+SIMULATOR := poppy
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+MACRO_MODELS = $(sort $(wildcard macros/*.sv))
+
+# Scan shift through every chain of the netlist, against the chains traced in the DEF.
+# The kit's models are RVT only, so a copy of the netlist takes every flavor as RVT.
+SCAN_WORK = $(BUILD)/scan_shift
+
+scan-shift:
+	@for file in $(CHECKED_DEF) $(CHECKED_NETLIST); do test -f $$file || { echo "scan-shift: $$file is missing"; exit 1; }; done
+	rm -rf $(SCAN_WORK) && mkdir -p $(SCAN_WORK)
+	set -o pipefail; SCAN_LEFS="$(LEFS)" SCAN_DEF=$(CHECKED_DEF) SCAN_CHAIN_FILE=$(SCAN_WORK)/chains.txt \
+	openroad -exit -no_init scripts/scan_chains.tcl | grep -E '^(Scan chain|FAIL)'; test -s $(SCAN_WORK)/chains.txt
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECKED_NETLIST) > $(SCAN_WORK)/netlist.v
+	set -o pipefail; $(SIMULATOR) sim --top scan_shift -nospecify --threads 3 $(KIT_MODELS) $(MACRO_MODELS) $(SCAN_WORK)/netlist.v \
+	  scripts/scan_shift.sv +chains=$(SCAN_WORK)/chains.txt | tee $(SCAN_WORK)/simulation.log | grep -v warning
+	grep -q '^SCAN SHIFT PASS' $(SCAN_WORK)/simulation.log
+
+# No control output may be unknown after both resets, on the RTL or on a netlist.
+X_NETLIST ?= $(SYNTH_NETLIST)
+X_WORK = $(BUILD)/x_check
+
+x-check:
+	rm -rf $(X_WORK) && mkdir -p $(X_WORK)
+	set -o pipefail; $(SIMULATOR) sim --top x_check --threads 3 $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	  scripts/x_check.sv | tee $(X_WORK)/simulation.log | grep -v warning
+	grep -q '^X CHECK PASS' $(X_WORK)/simulation.log
+
+x-check-netlist:
+	@test -f $(X_NETLIST) || { echo "x-check-netlist: $(X_NETLIST) is missing"; exit 1; }
+	rm -rf $(X_WORK) && mkdir -p $(X_WORK)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(X_NETLIST) > $(X_WORK)/netlist.v
+	set -o pipefail; $(SIMULATOR) sim --top x_check -nospecify --threads 3 $(KIT_MODELS) $(MACRO_MODELS) $(X_WORK)/netlist.v \
+	  scripts/x_check.sv | tee $(X_WORK)/simulation.log | grep -v warning
+	grep -q '^X CHECK PASS' $(X_WORK)/simulation.log
