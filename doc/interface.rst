@@ -192,7 +192,10 @@ after that edge up to the one that samples the last symbol.
 Registers
 ---------
 
-Accesses follow APB4. Every access takes no wait state (``apb_ready`` is high
+Accesses follow APB4. A transfer is a setup phase and an access phase with
+``apb_sel`` high, and it takes effect when it completes (``apb_enable`` and
+``apb_ready`` high). Whatever the other inputs show while ``apb_sel`` is low,
+or in a setup phase, has no effect. Every access takes no wait state (``apb_ready`` is high
 in the first cycle of the access phase) unless ``preset_n`` is asserted, or
 was released fewer than four ``pclk`` edges earlier (two for the
 synchronizer, one for the response register). ``rst_n`` does not stall APB
