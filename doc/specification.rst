@@ -310,8 +310,14 @@ Floorplan
 ---------
 
 The block is a 2:1 rectangle, long side south, at 54% utilization of the
-core, with signal routing on M2 to M7. The outline is derived from the
-synthesized netlist in runs/ and is frozen with the RTL.
+core, with signal routing on M2 to M7. ``flow/outline.tcl`` derives the
+outline from the synthesized netlist: the standard cells at the size of their
+scan twins, plus the macros, plus the taps, fill 54% of the core, and the die
+(core plus a 1.35 um margin on each side) is twice as wide as it is high. The
+first synthesis (58,385 cells) gave 9,160 um2 of cells and 12,000 um2 of
+macros, so a core of 283.0 x 140.1 um and a die of 285.7 x 142.8 um, a little
+smaller than the plan's 300 x 150 um because the cells came out smaller than
+its estimate. The outline is frozen with the RTL.
 
 - All 13 macros stand along the north edge, so the south band stays open for
   logic and pins. Macro pins are on one vertical edge, so macros are placed in
