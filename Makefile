@@ -5,6 +5,8 @@ RTL_FILES ?= rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.
 PICTURE ?= runs/placement.png
 
 .PHONY: ci model-test front-end synth place check-floorplan equivalence early timing picture
+.PHONY: scan-shift x-check x-check-netlist cell-report clock-report \
+  route final signoff signoff-layout final-picture
 .DELETE_ON_ERROR:
 
 # CONTINUOUS INTEGRATION
@@ -33,10 +35,26 @@ place: $(BUILD)/placed.def
 
 include tools/flow.mk
 
+# ROUTING AND HAND-OFF
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SDC)
+
+# SIGN-OFF
+# The layout checks alone take minutes, the whole run half an hour or more.
+LAYOUT_CHECKS = slack,electrical,clocks,placement,macros,grid,routing,antenna,parasitics,corners,sdc,constrained,exceptions
+
+signoff-layout: final
+	signoff run signoff/fde.toml --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
+signoff: final
+	signoff run signoff/fde.toml --out build/signoff/full
+
 # CHECKS ON THE PLACED DESIGN
 CHECK_SETTINGS = MAX_ROUTING_LAYER FDE_UTILIZATION FDE_SCAN_CHAINS FDE_CHANNEL_MIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 
 CHECKED_DEF ?= $(BUILD)/placed.def
+CHECKED_NETLIST ?= $(BUILD)/placed.v
 
 check-floorplan: $(CHECKED_DEF)
 	FLOORPLAN_DEF=$< \
@@ -58,3 +76,43 @@ timing: $(BUILD)/placed.def
 picture: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(PICTURE) IMAGE_LEFS="$(LEFS)" \
 	openroad -no_init -no_splash scripts/picture.tcl
+
+final-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=runs/layout.png IMAGE_LEFS="$(LEFS)" IMAGE_ROUTED=1 \
+	openroad -no_init -no_splash scripts/picture.tcl
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+CELL_SLVT_MAX_PCT ?= 35
+CELL_HOLD_MAX_PCT ?= 10
+CELL_UTILIZATION_PCT ?= 54
+# Placement, the tree and repair add buffers to the cells that sized the outline.
+CELL_UTILIZATION_BAND_PCT ?= 4
+CELL_ASPECT ?= 2
+# Hold repair names its buffers hold1, hold2 and so on.
+CELL_HOLD_PATTERN ?= ^hold[0-9]+$$
+
+cell-report:
+	@test -f $(CHECKED_DEF) || { echo "cell-report: $(CHECKED_DEF) is missing"; exit 1; }
+	set -o pipefail; CELL_DEF=$(CHECKED_DEF) CELL_LEFS="$(LEFS)" \
+	$(foreach name,SLVT_MAX_PCT HOLD_MAX_PCT UTILIZATION_PCT UTILIZATION_BAND_PCT ASPECT HOLD_PATTERN,CELL_$(name)='$(CELL_$(name))') \
+	openroad -exit -no_init scripts/cell_report.tcl | grep -E '^(FIGURE|MISS|FAIL|Cell report|Error)'
+
+# Skew is held to 5% of the period, since the timing budget leaves no margin of its own for it.
+CLOCK_DEF ?= $(BUILD)/final.def
+CLOCK_PARASITICS ?= build/signoff/fde/parasitics
+CLOCK_SKEW_MAX_PCT ?= 5
+CLOCK_LIBS_SS = $(call flow_variable,SLOW_LIB_FILES)
+CLOCK_LIBS_FF = $(call flow_variable,FAST_LIB_FILES)
+CLOCK_WORK = $(BUILD)/clock_report
+
+clock-report:
+	@test -f $(CLOCK_DEF) || { echo "clock-report: $(CLOCK_DEF) is missing"; exit 1; }
+	@rm -rf $(CLOCK_WORK) && mkdir -p $(CLOCK_WORK); failed=0; \
+	$(foreach corner,SS FF, \
+	  spef=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(CLOCK_PARASITICS)/$(corner).spef); \
+	  if [ $$spef != placement ] && [ ! -f $$spef ]; then echo "clock-report: $$spef is missing"; exit 1; fi; \
+	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" CLOCK_LEFS="$(LEFS)" CLOCK_DEF=$(CLOCK_DEF) \
+	  CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$$spef CLOCK_RC=$(call flow_variable,SET_RC_TCL) CLOCK_SKEW_MAX_PCT=$(CLOCK_SKEW_MAX_PCT) \
+	  openroad -exit -no_init scripts/clock_report.tcl > $(CLOCK_WORK)/$(corner).log 2>&1 || failed=1; \
+	  grep -E '^(FIGURE|MISS|FAIL|Clock report|Error)' $(CLOCK_WORK)/$(corner).log;) \
+	test $$failed -eq 0
