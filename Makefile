@@ -27,7 +27,7 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 front-end:
-	signoff run signoff/fde.toml --only lock,design,bench,mutants --out build/signoff/front-end
+	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/front-end
 
 synth: $(BUILD)/synth.v
 

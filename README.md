@@ -50,7 +50,7 @@ synthesis, layout, simulation and equivalence tools named in
 pytest, and the installed `signoff` command, which is the project's sign-off.
 
 The test command is `make ci`. It runs the model's tests, the front-end
-sign-off checks (`signoff run signoff/fde.toml --only lock,design,bench,mutants`),
+sign-off checks (`signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants`),
 synthesis and the flow through global placement, the floorplan and scan check,
 the early sign-off run on the placed DEF and the equivalence proof, and ends
 with a line `ci: N passed, N failed`.
