@@ -86,10 +86,10 @@ FLOW_STAGE = $(ORFS) $(FLOW_SYNTH_RESULTS)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
 	$(FLOW_STAGE) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_finish.tcl constraints/func.sdc
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_finish.tcl constraints/func.sdc constraints/shift.sdc
 	$(FLOW_STAGE) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl flow/route_gate.tcl
 	$(FLOW_STAGE) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -140,7 +140,7 @@ X_WORK = $(BUILD)/x_check
 
 x-check:
 	rm -rf $(X_WORK) && mkdir -p $(X_WORK)
-	set -o pipefail; $(SIMULATOR) sim --top x_check --threads 3 $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	set -o pipefail; $(SIMULATOR) sim --top x_check --threads 3 $(RTL_FILES) $(MACRO_MODELS) tb/cells/*.sv \
 	  scripts/x_check.sv | tee $(X_WORK)/simulation.log | grep -v warning
 	grep -q '^X CHECK PASS' $(X_WORK)/simulation.log
 

@@ -18,8 +18,10 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Clock gates that the RTL places stay, also any that logic holds open.
+# Clock gates that the RTL places stay, also any that logic holds open, and so do the kit cells
+# of the reset synchronizers' test bypass.
 set_dont_touch [get_cells -hierarchical *.u_icg]
+set_dont_touch [get_cells -hierarchical *.u_bypass_*]
 
 # Synthesis counts a bound on an unclocked input from a late start, so the reset assertion
 # paths look out of reach and the whole clock is relaxed (FLOW-042). Layout times them under
