@@ -20,7 +20,23 @@ module fde_reset_sync (
     end
   end
 
-  // Test mode hands the pin straight to the logic, so that scan capture controls the reset.
-  assign reset_n = test_mode ? raw_reset_n : second_stage;
+  // TEST BYPASS
+  // Test mode hands the pin straight to the logic, so that scan capture controls the reset. The
+  // select is built from kit cells because synthesis mapped an inferred one with a consensus term,
+  // which kept the raw reset on the logic with test_mode at 0.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1(raw_reset_n),
+    .A2(test_mode),
+    .B1(second_stage),
+    .B2(test_mode_n),
+    .Y(reset_n)
+  );
 
 endmodule
