@@ -48,10 +48,17 @@ set_output_delay {*}$clk_outside -max 356 [get_ports {soft_valid soft_data[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {soft_valid soft_data[*]}]
 
 # Scan and test
-set_input_delay {*}$clk_outside -max 356 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$clk_outside -max 356 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+# Chain 15 holds the pclk registers, so its ports count against pclk, the others against clk.
+set clk_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$clk_outside -max 356 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 356 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+set_input_delay {*}$pclk_outside -max 356 [get_ports {scan_in[15]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$pclk_outside -max 356 [get_ports {scan_out[15]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[15]}]
 
 # APB
 set apb_inputs [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] apb_strb[*] apb_prot[*]}]
