@@ -101,6 +101,8 @@ cell-report:
 CLOCK_DEF ?= $(BUILD)/final.def
 CLOCK_PARASITICS ?= build/signoff/fde/parasitics
 CLOCK_SKEW_MAX_PCT ?= 5
+# The tree plan lets the SRAM clock pins trail the registers by up to 40 ps (specification).
+CLOCK_SRAM_LAG_PS ?= 40
 CLOCK_LIBS_SS = $(call flow_variable,SLOW_LIB_FILES)
 CLOCK_LIBS_FF = $(call flow_variable,FAST_LIB_FILES)
 CLOCK_WORK = $(BUILD)/clock_report
@@ -112,7 +114,7 @@ clock-report:
 	  spef=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(CLOCK_PARASITICS)/$(corner).spef); \
 	  if [ $$spef != placement ] && [ ! -f $$spef ]; then echo "clock-report: $$spef is missing"; exit 1; fi; \
 	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" CLOCK_LEFS="$(LEFS)" CLOCK_DEF=$(CLOCK_DEF) \
-	  CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$$spef CLOCK_RC=$(call flow_variable,SET_RC_TCL) CLOCK_SKEW_MAX_PCT=$(CLOCK_SKEW_MAX_PCT) \
+	  CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$$spef CLOCK_RC=$(call flow_variable,SET_RC_TCL) CLOCK_SKEW_MAX_PCT=$(CLOCK_SKEW_MAX_PCT) CLOCK_SRAM_LAG_PS=$(CLOCK_SRAM_LAG_PS) \
 	  openroad -exit -no_init scripts/clock_report.tcl > $(CLOCK_WORK)/$(corner).log 2>&1 || failed=1; \
 	  grep -E '^(FIGURE|MISS|FAIL|Clock report|Error)' $(CLOCK_WORK)/$(corner).log;) \
 	test $$failed -eq 0

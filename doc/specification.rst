@@ -306,6 +306,53 @@ ending on a synchronizer's first stage. Clock gates (``fde_clock_gate``, the
 kit's ICGx1 with its test enable on ``scan_en``) sit on each transform, the
 third multiplier, the coefficient write path and the register banks.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock gets one buffered tree from its port. ``clk`` has about 11,800
+sinks (flops and clock gates) and ``pclk`` about 360. The tree is planned for
+these targets at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - insertion delay, ``clk``
+     - about 300 ps
+     - nine levels of LVT buffers over a 283 um core
+   * - skew at the flops, the tree's own
+     - 25 ps
+     - sign-off allows 30 ps at the port registers
+   * - clock slew at the flops
+     - 45 ps
+     - sign-off allows 60 ps at the typical corner
+   * - SRAM clock pins
+     - within 40 ps after the flops beside them
+     - a late SRAM clock eases the 50 ps of hold at its inputs
+
+The tree is built from LVT buffers (BUFx4f to BUFx12f, BUFx24 at the root),
+with clusters of up to 24 sinks within 30 um. Clock nets are routed on M4 to
+M7, and the tree is built against the resistance of M4 and M5 rather than the
+platform's estimate, which is nearly three times higher.
+
+The SRAM clock pins (19 on 13 macros, since each 1R1W macro has a read and a
+write clock) are taken off their nets before the tree is built. Otherwise the
+tree builder gives the macros a tree of their own, clocked well ahead of the
+flops. After the build, each pin gets a buffer of its own beside it, of the
+same cell and on the same net as the leaf buffer nearest to it, so the SRAM
+is clocked one leaf stage down like the flops around it. Its own wire and pin
+load put it 10 to 35 ps behind them.
+
+The clock gates sit high in the tree, about 200 ps ahead of the last flop,
+which leaves their enables that much less time. The SDC is read again once
+the tree stands, because the port budgets count from the mean arrival at the
+flops. Setup and hold are then repaired at both corners with 10 ps of margin,
+with ``scan_en`` free so that the shift paths into the scan inputs are padded
+too, and hold once more under the shift constraints, in which ``scan_in[15]``
+belongs to ``pclk`` and the reset inputs keep their removal checks.
+
 Floorplan
 ---------
 
@@ -344,13 +391,83 @@ Macro area is 12,000 um2 (3 x 1,404, 2 x 2,793, 2 x 281, 4 x 234 and 2 x 351).
 Power grid
 ~~~~~~~~~~
 
-Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 and M8 whose M8
-straps are the block's supply pins. Static IR drop must stay within 2% per
-rail (12.6 mV at 0.63 V), with the SRAM powers that the requirements give for
-IR analysis: 6 mW per 256x256, 4 mW per 256x128, 2 mW per 1R1W macro and 1 mW
-per 256x32, 34 mW in all. The block is one level of the chip's grid, so its
-share of the chip's drop budget is set by chip integration; the 2% limit is
-the block's own.
+The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M7 and
+M8 whose M8 straps are the block's supply pins. Static IR drop must stay
+within 2% per rail, 14 mV at the typical corner's 0.7 V. The block is one
+level of the chip's grid, so the chip's own drop comes on top, and chip
+integration shares the total out between the levels.
+
+The grid is sized for sign-off's workload at the typical corner, 128 mW a
+rail (183 mA). The macros draw 90 mW of it, their Liberty power plus the
+requirements' figures for IR analysis (6 mW per 256x256, 4 mW per 256x128,
+2 mW per 1R1W macro and 1 mW per 256x32). The standard cells draw 38 mW, about
+2 uA/um2 over the 28,000 um2 outside the macros.
+
+The chip feeds the block where its M9 straps cross our M8 straps. We assume
+M9 straps every 10.8 um, VDD and VSS in turn, so that each rail is fed every
+21.6 um along each of its M8 straps. Chip integration must keep at least that
+density. These crossings are the sources in ``signoff/fde.toml`` and in the
+flow's own drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch a rail (um)
+     - ohm/um
+     - span fed from both ends (um)
+     - drop at 2 uA/um2 (mV)
+   * - M1 and M2 rails
+     - 0.018
+     - 0.54
+     - 28 (both)
+     - 5.4
+     - 0.11
+   * - M5
+     - 0.12
+     - 5.4 (1.08 over macros)
+     - 3.9
+     - 5.4
+     - 0.15
+   * - M6
+     - 0.288
+     - 5.4
+     - 1.3
+     - 5.4
+     - 0.05
+   * - M7
+     - 0.544
+     - 5.4
+     - 0.74
+     - 10.8
+     - 0.12
+   * - M8
+     - 1.6
+     - 10.8
+     - 0.25
+     - 21.6
+     - 0.31
+
+A strap with a load of q per um, fed at both ends a span L apart, drops
+q r L^2 / 8 in its middle. Summed over the layers, with the via stacks, the
+logic costs about 1 mV, so the macros set the grid.
+
+- A 1R1W 64x64 macro draws up to 7.6 mW (11 mA) on 8.36 x 28 um, more than
+  twenty times the logic's density, through M4 bars across its width. The
+  core's M5 straps cross such a macro only once or twice a rail. With the
+  first grid the worst drop was 26 mV (3.7%) at ``u_ixform.u_line128``.
+- The macro grid therefore has M5 straps of its own every 1.08 um over each
+  macro, joined to every M4 bar and to the core's M6 straps. Sign-off then
+  read 7.1 mV (1.0%) on each rail at 128.5 mW.
+- M7 and M8 are at twice the pitch of a first trial (10.8 and 21.6 um), which
+  read 9.3% at the flow's default activity (261 mW at the slow corner) and
+  7.0% after the change. M7 straps take 22% of its tracks, and global routing
+  used 9% of the rest.
+
+M8 straps of 1.6 um stand 1 um apart, as the LEF's spacing table asks for at
+that width. The default via arrays between M6, M7 and M8 break the cut
+spacing of V6 and V7, so those cuts are spread to 78 nm.
 
 Timing budget
 -------------

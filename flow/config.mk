@@ -52,3 +52,34 @@ export FDE_SCAN_CHAINS = 16
 export PRE_IO_PLACEMENT_TCL = $(FDE_FLOW)/pins.tcl
 export PRE_RESIZE_TCL = $(FDE_FLOW)/test_inputs.tcl
 export POST_RESIZE_TCL = $(FDE_FLOW)/place_checks.tcl
+
+# CLOCK TREE
+# The tree is built alone. Its POST hook sources the SDC again, since the port budgets follow
+# the tree, and repairs setup and hold at both corners.
+export FDE_SDC = $(FDE_ROOT)/constraints/func.sdc
+export FDE_SHIFT_SDC = $(FDE_ROOT)/constraints/shift.sdc
+export PRE_CTS_TCL = $(FDE_FLOW)/cts_setup.tcl
+export POST_CTS_TCL = $(FDE_FLOW)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -max_slew 45 -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 30
+
+# REPAIR
+# Margins in ps. Hold keeps 10 ps over the 5 ps uncertainty, and slew repair aims at 80 ps.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(FDE_FLOW)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FDE_FLOW)/route_gate.tcl
+
+# FINISHING
+# The fakeregfiles have no layout either, so every fake macro stays a black box in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FDE_FLOW)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FDE_FLOW)/final_corners.tcl
+export SKIP_REPORT_METRICS = 1

@@ -97,6 +97,27 @@ foreach name [lreverse $row] orientation [lreverse $orientations] {
   set x [expr {$x - ($orientation eq "R0" ? $channel : $gap)}]
 }
 
+# PIN ACCESS
+# Where an M5 track runs through a macro's pin column, the router drops vias onto the pins, and
+# their M4 enclosures reach the supply bars 48 nm inside the edge of fakeregfile_128x64. Each
+# macro moves west by under one track pitch, until the track nearest its pins lies outside them.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+foreach name $row {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} break
+  }
+  set pin_left [[$iterm getBBox] xMin]
+  set offset [expr {($pin_left - $track_origin) % $track_step}]
+  set shift [expr {($offset - $track_step / 4) % $track_step}]
+  if {$shift == 0} continue
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $shift}] $y
+  $inst setPlacementStatus FIRM
+}
+
 # KEEP-OUTS
 # The gap behind each MY macro takes no cells. The channel west of each R0 macro gets a soft
 # blockage, so that global placement leaves it to the buses while repair and hold buffers may

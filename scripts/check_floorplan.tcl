@@ -141,7 +141,9 @@ proc check_all {} {
         incr narrow
       }
     }
-    if {[[[lindex $row end] getBBox] xMax] != [$core xMax]} {
+    # The macros step west by less than one track so that no track runs through their pin columns.
+    set east_gap [microns [expr {[$core xMax] - [[[lindex $row end] getBBox] xMax]}]]
+    if {$east_gap < 0 || $east_gap >= $track} {
       fault "the eastmost macro is not flush with the east edge of the core"
       incr narrow
     }

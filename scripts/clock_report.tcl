@@ -72,18 +72,20 @@ foreach clock [get_clocks *] {
     miss [format "%s at %s: register skew %.1f ps, target at most %.1f ps (%s%% of the period)" $name $corner $spread $limit $skew_pct]
   }
 
-  # SRAMs must be clocked within the registers' range, so that neither their reads nor their writes pay for skew.
+  # SRAM clock pins may trail the registers by up to the tree plan's lag, which eases hold into the
+  # macros, and must never lead them, which would cost both their reads and their hold.
   if {[llength $srams]} {
+    set lag $::env(CLOCK_SRAM_LAG_PS)
     set sram_latency [latencies $srams]
     set sram_low [tcl::mathfunc::min {*}$sram_latency]
     set sram_high [tcl::mathfunc::max {*}$sram_latency]
-    set outside [expr {max(0.0, $low - $sram_low, $sram_high - $high)}]
+    set outside [expr {max(0.0, $low - $sram_low, $sram_high - $high - $lag)}]
     puts [format "FIGURE %s_sram_pins %d" $prefix [llength $srams]]
     puts [format "FIGURE %s_sram_latency_min_ps %.1f" $prefix $sram_low]
     puts [format "FIGURE %s_sram_latency_max_ps %.1f" $prefix $sram_high]
     puts [format "FIGURE %s_sram_outside_ps %.1f" $prefix $outside]
     if {$outside > 0.0} {
-      miss [format "%s at %s: SRAM clock pins at %.1f to %.1f ps, registers at %.1f to %.1f ps" $name $corner $sram_low $sram_high $low $high]
+      miss [format "%s at %s: SRAM clock pins at %.1f to %.1f ps, registers at %.1f to %.1f ps, lag allowed %.1f ps" $name $corner $sram_low $sram_high $low $high $lag]
     }
   }
 }

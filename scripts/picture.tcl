@@ -8,7 +8,10 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  # A routed design shows its wires, a placed one its cell density.
+  if {![info exists ::env(IMAGE_ROUTED)]} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   gui::fit
   save_image -resolution 0.4 $::env(IMAGE_FILE)
 }
