@@ -47,8 +47,21 @@ LAYOUT_CHECKS = slack,electrical,clocks,placement,macros,grid,routing,antenna,pa
 signoff-layout: final
 	signoff run signoff/fde.toml --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
+# The project's own checks follow the whole run, which writes the parasitics that the clock
+# report reads, and every one of them runs even after a failure.
+FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
+
 signoff: final
-	signoff run signoff/fde.toml --out build/signoff/full
+	@status=0; \
+	signoff run signoff/fde.toml --out build/signoff/full || status=1; \
+	echo "== check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan || { status=1; echo "signoff: check-floorplan failed"; }; \
+	for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECKED_DEF=$(FINAL_DEF) CHECKED_NETLIST=$(FINAL_NETLIST) \
+	    X_NETLIST=$(FINAL_NETLIST) CLOCK_PARASITICS=build/signoff/full/parasitics || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
+	exit $$status
 
 # CHECKS ON THE PLACED DESIGN
 CHECK_SETTINGS = MAX_ROUTING_LAYER FDE_UTILIZATION FDE_SCAN_CHAINS FDE_CHANNEL_MIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
@@ -99,7 +112,7 @@ cell-report:
 
 # Skew is held to 5% of the period, since the timing budget leaves no margin of its own for it.
 CLOCK_DEF ?= $(BUILD)/final.def
-CLOCK_PARASITICS ?= build/signoff/fde/parasitics
+CLOCK_PARASITICS ?= build/signoff/full/parasitics
 CLOCK_SKEW_MAX_PCT ?= 5
 # The tree plan lets the SRAM clock pins trail the registers by up to 40 ps (specification).
 CLOCK_SRAM_LAG_PS ?= 40

@@ -16,6 +16,9 @@ The bit-exact arithmetic is in :doc:`arithmetic`, and everything seen at the
 ports and registers in :doc:`interface`. This note covers the architecture,
 the schedule, clocking, the floorplan and the budgets.
 
+The RTL is frozen at commit 16b27e8. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
 Throughput
 ----------
 
@@ -361,10 +364,10 @@ core, with signal routing on M2 to M7. ``flow/outline.tcl`` derives the
 outline from the synthesized netlist: the standard cells at the size of their
 scan twins, plus the macros, plus the taps, fill 54% of the core, and the die
 (core plus a 1.35 um margin on each side) is twice as wide as it is high. The
-first synthesis (58,385 cells) gave 9,160 um2 of cells and 12,000 um2 of
-macros, so a core of 283.0 x 140.1 um and a die of 285.7 x 142.8 um, a little
-smaller than the plan's 300 x 150 um because the cells came out smaller than
-its estimate. The outline is frozen with the RTL.
+frozen netlist (58,712 cells) gives 9,191 um2 of cells and 12,000 um2 of
+macros, so a core of 282.96 x 140.13 um and a die of 285.66 x 142.83 um, a
+little smaller than the plan's 300 x 150 um because the cells came out smaller
+than its estimate. The outline is frozen with the RTL.
 
 - All 13 macros stand along the north edge, so the south band stays open for
   logic and pins. Macro pins are on one vertical edge, so macros are placed in

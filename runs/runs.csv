@@ -1,0 +1,9 @@
+run,record,stage reached,judged by,setup WNS SS (ps),setup TNS SS (ps),hold WNS SS (ps),hold WNS FF (ps),overflow (tracks),DRC,utilization (%),cell area (um2),hold buffers (% of cell area),SLVT (% of cells),clk skew (ps),clk insertion (ps),IR drop (%)
+first placement,first_placement.rst,global placement and repair,flow at placement,-15.8,-113.9,,,,,57.5,,,,,,
+route 1,route_pin_access.rst,detailed route (stopped),flow at global route,+29.0,0,+11.9,+11.9,0,323,58.5,,,,14.7,297 to 311,
+route 2,route_pin_access.rst,GDS,flow final report,+24.4,0,+25.9,+9.3,0,0,59,,,,,,9.3 (flow default activity)
+route 3,shift_hold.rst,GDS and layout sign-off,sign-off,+32.3,0,+25.8,+10.3 (shift -42.0),0,0,58.66,11105,2.5,9.8,33.7,285,7.0 (flow default activity)
+route 4,power_grid.rst,GDS and sign-off slack power ir,sign-off,+32.2,0,+25.9,+7.3,0,0,58.64,11101,2.5,9.8,,,3.7 (sign-off)
+route 5,signoff_full.rst,GDS and whole sign-off (twice),sign-off,+33.2,0,+23.9,+10.2,0,0,58.79,11159,2.7,9.8,24.1,269,1.01 (sign-off)
+route 6,signoff_full.rst,GDS (not signed off),flow final report,+27.5,0,+24.3,+5.2,0,0,58.70,11123,2.2,11.6,,,
+route 6,signoff_reset_bypass.rst,GDS and whole sign-off,sign-off,+30.1,0,+22.6,+6.3,0,0,58.70,11123,2.2,11.6,32.8,270,1.01 (sign-off)
