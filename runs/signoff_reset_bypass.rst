@@ -64,3 +64,22 @@ The own checks on the routed layout: ``make scan-shift`` passed (16 chains,
 cell area and 58.7% utilization (a miss against 54%, in the pending list),
 and ``make clock-report`` passed at SS and FF (register skew 34.7 and 18.2 ps,
 SRAM pins 0 ps outside the allowed 40 ps lag).
+
+Clean checkout
+--------------
+
+``make signoff`` in a fresh clone of commit 5772f91 rebuilt the slice from
+synthesis to GDS and ran the whole sign-off and the own checks (about 40
+minutes on this machine, with CI running beside it). The layout came out
+with the same figures, and with the pending list the verdict is:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   OPEN  record       18 of 20 items passed
+   SIGNOFF OPEN fde (not signed off): 26 passed; open: electrical, record
+
+The lock check had nothing to compare in that clone, which has no locked
+folder beside it. Of the own checks, the floorplan check, the scan shift, both
+four-state checks and the clock report passed, and the cell report missed only
+the utilization (58.7%), as listed.
