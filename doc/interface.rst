@@ -138,17 +138,16 @@ bin order 0 to 511. The block places no other rule on the source: it may drop
 - the pair count of the current packet has been accepted in full;
 - all three spectrum buffers hold pairs that are still needed;
 - pacing: the last beat of a pair is never accepted earlier than 2,048 cycles
-  after the last beat of the previous pair;
-- the last beat of a pair waits for the sequencer's acceptance window, in
-  which the pair's jobs can be booked (see the specification). While the
-  source offers it, the last beat is accepted within 1,000 cycles from the
-  first cycle in which it is the next beat and no other reason holds; a
-  window that the source lets pass with ``spec_valid`` low starts the count
-  again.
+  after the last beat of the previous pair.
 
-Apart from these cases ``spec_ready`` is high, at the latest 4 cycles after
-the last of them ends. The pair's latency counts from the edge that accepts
-its last beat.
+The first of these reasons can hold at any beat. The next three hold a pair's
+first beat only, and pacing holds its last beat only. Between the first beat
+and the last, ``spec_ready`` is high. Apart from these cases ``spec_ready`` is
+high, at the latest 4 cycles after the last of them ends, and the last beat is
+taken at the first edge at which it is offered and pacing allows it. That
+edge is where the pair's latency counts from: the first edge at which
+``spec_valid`` is high with the last beat as the next beat, or, for a pair that
+pacing holds, the edge that accepts the last beat.
 
 Coefficients
 ------------
@@ -185,9 +184,12 @@ consecutive cycles. Pairs leave in the order in which they were accepted.
 Other jobs may run between the C1 and C2 outputs of one pair. There is no
 back-pressure.
 
-The last symbol of a pair is on the port within 4,600 cycles of the edge that
-accepted the pair's last spectrum beat, counted as the number of rising edges
-after that edge up to the one that samples the last symbol.
+The last symbol of a pair is on the port within 4,600 cycles of the edge
+from which its latency counts (see Spectra), counted as the number of rising
+edges after that edge up to the one that samples the last symbol. The
+sequencer never holds a beat to fit its own schedule, so this is also the
+latency from the first cycle in which the last bin is offered, for every pair
+that pacing does not hold.
 
 Registers
 ---------
@@ -336,8 +338,10 @@ two edges of the domain's clock. Every other register resets synchronously.
   snapshot, within 150 ns after the release.
 - The datapath and the ``clk`` ports are untouched, and soft symbols continue
   unchanged.
-- A ``CLEAR`` written fewer than 20 ``pclk`` cycles before ``preset_n`` falls
-  may or may not take effect.
+- A ``CLEAR`` takes effect if the ``pclk`` edge after the one that completes
+  its access comes before ``preset_n`` falls. If ``preset_n`` falls before that
+  edge, the ``CLEAR`` is dropped with the rest of the ``pclk`` domain's state and
+  never acts, also not after the release.
 - An access that starts in the first cycle after the release is extended by
   wait states until one ``pclk`` cycle after the synchronizer has released,
   and then completes.
