@@ -57,16 +57,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
+      "+test=packets",
       "+test=random_spacing +seed=1",
       "+test=random_spacing +seed=2 +case=short",
       "+test=random_spacing +seed=3 +case=overload",
       "+test=random_spacing +seed=4 +case=workload",
       "+test=backpressure",
-      "+test=short",
+      "+test=periodic",
+      "+test=spine",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=overload",
       "+test=registers"
     ]
   },
