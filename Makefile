@@ -98,16 +98,20 @@ final-picture: $(FINAL_DEF)
 CELL_SLVT_MAX_PCT ?= 35
 CELL_HOLD_MAX_PCT ?= 10
 CELL_UTILIZATION_PCT ?= 54
-# Placement, the tree and repair add buffers to the cells that sized the outline.
-CELL_UTILIZATION_BAND_PCT ?= 4
+# The outline rounds the core height up to whole rows, and one row of 0.27 um moves the
+# utilization of the frozen core by 0.21 points.
+CELL_UTILIZATION_TOLERANCE_PCT ?= 0.21
 CELL_ASPECT ?= 2
 # Hold repair names its buffers hold1, hold2 and so on.
 CELL_HOLD_PATTERN ?= ^hold[0-9]+$$
+CELL_NETLIST ?= $(BUILD)/synth.v
+CELL_VARIABLES = SLVT_MAX_PCT HOLD_MAX_PCT UTILIZATION_PCT UTILIZATION_TOLERANCE_PCT ASPECT HOLD_PATTERN NETLIST
 
 cell-report:
-	@test -f $(CHECKED_DEF) || { echo "cell-report: $(CHECKED_DEF) is missing"; exit 1; }
+	@for file in $(CHECKED_DEF) $(CELL_NETLIST); do test -f $$file || { echo "cell-report: $$file is missing"; exit 1; }; done
 	set -o pipefail; CELL_DEF=$(CHECKED_DEF) CELL_LEFS="$(LEFS)" \
-	$(foreach name,SLVT_MAX_PCT HOLD_MAX_PCT UTILIZATION_PCT UTILIZATION_BAND_PCT ASPECT HOLD_PATTERN,CELL_$(name)='$(CELL_$(name))') \
+	CELL_SCAN_SWAP=$(call flow_variable,POST_FLOORPLAN_TCL) CELL_CORE_MARGIN=$(call flow_variable,FDE_CORE_MARGIN) \
+	$(foreach name,$(CELL_VARIABLES),CELL_$(name)='$(CELL_$(name))') \
 	openroad -exit -no_init scripts/cell_report.tcl | grep -E '^(FIGURE|MISS|FAIL|Cell report|Error)'
 
 # Skew is held to 5% of the period, since the timing budget leaves no margin of its own for it.
