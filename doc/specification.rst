@@ -356,18 +356,64 @@ with ``scan_en`` free so that the shift paths into the scan inputs are padded
 too, and hold once more under the shift constraints, in which ``scan_in[15]``
 belongs to ``pclk`` and the reset inputs keep their removal checks.
 
+Planned size
+------------
+
+The size target is the requirements' estimate of about 50,000 standard cells.
+The first synthesis counted 58,385 cells, and the frozen netlist has 58,712
+(12,144 of them registers), so the planned size is now about 59,000 cells. A
+second synthesis that kept the modules apart gave the counts by unit (run
+record First placement of the full RTL, section Synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - forward and inverse transforms
+     - about 21,000 each
+   * - multiply array
+     - 5,800
+   * - registers and crossings
+     - 2,300
+   * - slicer
+     - 2,200
+   * - coefficient store
+     - 2,100
+   * - top level
+     - 1,750
+   * - pass sequencer
+     - 1,100
+   * - spectrum buffer
+     - 1,000
+   * - decision store
+     - 580
+   * - remodulator
+     - 230
+
+The excess lies in the two radix-2^2 transforms, which take about 42,000
+cells. Their short delay lines (32 samples and less, kept in flops) hold
+1,824 flops in each transform, 3,648 in all, which is nearly a third of the
+slice's flops. No logic was added or removed to move the count.
+
+The sign-off limit of 100,000 cells is a ceiling, set at twice the
+requirements' estimate because synthesis settings alone move the count by
+about half. It is not a planned size.
+
 Floorplan
 ---------
 
 The block is a 2:1 rectangle, long side south, at 54% utilization of the
 core, with signal routing on M2 to M7. ``flow/outline.tcl`` derives the
-outline from the synthesized netlist: the standard cells at the size of their
-scan twins, plus the macros, plus the taps, fill 54% of the core, and the die
-(core plus a 1.35 um margin on each side) is twice as wide as it is high. The
-frozen netlist (58,712 cells) gives 9,191 um2 of cells and 12,000 um2 of
-macros, so a core of 282.96 x 140.13 um and a die of 285.66 x 142.83 um, a
-little smaller than the plan's 300 x 150 um because the cells came out smaller
-than its estimate. The outline is frozen with the RTL.
+outline from the synthesized netlist. The standard cells at the size of their
+scan twins, the macros and an estimate of the taps (one at each end of a row
+and one every 25 um) fill 54% of the core. The core height is rounded up to
+whole rows of 0.27 um, and the die (the core plus a 1.35 um margin on each
+side) is twice as wide as it is high. The frozen netlist gives 9,191 um2 of
+cells at scan size and 12,000 um2 of macros, so a core of 282.96 x 140.13 um
+and a die of 285.66 x 142.83 um (40,801 um2). This is a little smaller than
+the plan's 300 x 150 um, because the cells' area came out below its estimate
+although their count came out above it. The outline is frozen with the RTL.
 
 - All 13 macros stand along the north edge, so the south band stays open for
   logic and pins. Macro pins are on one vertical edge, so macros are placed in
@@ -390,6 +436,30 @@ than its estimate. The outline is frozen with the RTL.
   sit at their pins.
 
 Macro area is 12,000 um2 (3 x 1,404, 2 x 2,793, 2 x 281, 4 x 234 and 2 x 351).
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the floorplan's: the frozen netlist's cells at their scan size
+(each flop counted as the scan flop it becomes), the taps and the macros, over
+the core area. That is the figure that sized the outline, and it must lie
+within 0.21 points of 54%. The tolerance is the rounding of the outline to the
+row grid. One row more of core height adds (4 x 140.13 + 2 x 1.35) x 0.27 =
+152 um2, 0.38% of the 39,651 um2 core, which lowers utilization by 0.21
+points.
+
+On the frozen outline the figure is 53.83%. The rounding takes 0.05 points
+of the difference, since the core height was rounded up from 140.06 um. The
+taps take the other 0.12 points, because the layout holds 5,239 taps
+(153 um2) against the outline's estimate of 6,912 (202 um2), as the macros
+cover part of the rows. Note that the tolerance also admits the outline one
+row lower (54.03%), which the rounding never chooses, while the outline one
+row higher (53.62%) fails.
+
+Placement repair, the clock tree and hold repair add cells to the layout, so
+its own utilization (every instance but fill and decaps over the core) is
+higher: 57.6% after placement and 58.7% on the last routed layout. That
+growth is reported beside the floorplan figure and is not a miss.
 
 Power grid
 ~~~~~~~~~~
