@@ -24,7 +24,7 @@ ci:
 	test $$failed -eq 0
 
 model-test:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q model/test_model.py model/test_schedule.py
 
 front-end:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/front-end

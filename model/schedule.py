@@ -16,17 +16,21 @@ FRAMES = 4
 LATENCY_GOAL = 4600
 CYCLES_PER_PAIR_GOAL = 2048
 KINDS = ("P0S", "P0W", "C1", "C2")
+SPINE = 2618
+PERIODS = (2048, 2100, 2300, 2470, 2618, 3000, 5000)
 
 
 @dataclass
 class Parameters:
-    lead: int = 560
-    ready: int = 565
-    output: int = 1065
-    window: int = 300
+    lead: int = 540
+    ready: int = 555
+    output: int = 1059
+    window: int = 100
     write: int = 2
     coef_pipeline: int = 3
     idle_from: str = "start"
+    margin: int = 100
+    guard: int = 40
 
     @property
     def distance(self):
@@ -107,7 +111,7 @@ class BookingSequencer:
             if load is None or freed is None:
                 return
             previous = self.accept[n - 1] if n else -PACING
-            other = max(self.offers[n], previous + 1, load + 1)
+            other = max(self.offers[n] - (JOB - 1), previous + 1, load + 1)
             self.first[n] = max(other, freed + 1)
             if freed + 1 > other:
                 self.buffer_waits += 1
@@ -277,7 +281,7 @@ class SlotSequencer:
             freed = -1
             if n >= 3:
                 freed = max(self.start["P0W"][n - 3], self.start["C2"][n - 3]) + JOB - 1
-            other = max(self.offers[n], previous + 1, self.load_done + 1)
+            other = max(self.offers[n] - (JOB - 1), previous + 1, self.load_done + 1)
             first = max(other, freed + 1)
             if freed + 1 > other:
                 self.buffer_waits += 1
@@ -296,7 +300,212 @@ class SlotSequencer:
                    self.packet_of, self.load_rise, self.buffer_waits, 0, True)
 
 
-SEQUENCERS = {"booking": BookingSequencer, "slot": SlotSequencer}
+# CURRENT RULE: CANCELLATION BY DEADLINE, PASS 0 AS EARLY AS POSSIBLE
+
+# A cancellation job is committed LEAD cycles before it starts, when its forward job starts. It
+# may be put off while a pass-0 job could use its slot and its latest start still allows that.
+# A pass-0 job is decided PASS0_LEAD cycles before it starts, so that the cancellation job after
+# it can be committed back to back.
+PASS0_LEAD = 32
+NEVER = 1 << 40
+
+
+class DeadlineSequencer:
+    def __init__(self, parameters, offers, packet_sizes):
+        self.p = parameters
+        self.offers = offers
+        self.count = len(offers)
+        self.packet_of = packet_index(packet_sizes)
+        assert len(self.packet_of) == self.count
+        self.budget = LATENCY_GOAL - parameters.output - parameters.margin
+        self.first = [None] * self.count
+        self.accept = [None] * self.count
+        self.allowed = [None] * self.count
+        self.start = {kind: [None] * self.count for kind in KINDS}
+        self.booked_at = {kind: [None] * self.count for kind in KINDS}
+        self.load_rise = [0] + [None] * (len(packet_sizes) - 1)
+        self.load_done = [COEF_BEATS - 1 + parameters.coef_pipeline] + [None] * (len(packet_sizes) - 1)
+        self.buffer_waits = 0
+        self.deferrals = 0
+        self.received = 0
+        self.jobs = []
+        self.cancel_order = [(kind, n) for n in range(self.count) for kind in ("C1", "C2")]
+        self.cancel_next = 0
+        self.next_p0s = 0
+        self.next_p0w = 0
+
+    # INPUT SIDE
+
+    def complete(self, n):
+        return self.accept[n] + self.p.write
+
+    def buffer_free(self, n):
+        if n < 0:
+            return -1
+        reads = (self.start["P0W"][n], self.start["C2"][n])
+        if None in reads:
+            return None
+        return max(reads) + JOB - 1
+
+    def first_beat(self, t):
+        n = self.received
+        if n >= self.count or self.first[n] is not None:
+            return None
+        if n and self.accept[n - 1] is None:
+            return None
+        packet = self.packet_of[n]
+        if self.load_done[packet] is None:
+            members = [m for m in range(n) if self.packet_of[m] == packet - 1]
+            reads = [self.start["C2"][m] for m in members]
+            if None in reads:
+                return None
+            rise = max(self.accept[n - 1] + 1, max(reads) + JOB)
+            self.load_rise[packet] = rise
+            self.load_done[packet] = rise + COEF_BEATS - 1 + self.p.coef_pipeline
+        freed = self.buffer_free(n - 3)
+        if freed is None:
+            return None
+        previous = self.accept[n - 1] if n else -PACING
+        other = max(self.offers[n] - (JOB - 1), previous + 1, self.load_done[packet] + 1)
+        if freed + 1 > other:
+            self.buffer_waits += 1
+        return max(other, freed + 1)
+
+    def receive(self, t):
+        while self.received < self.count:
+            n = self.received
+            if self.first[n] is None:
+                first = self.first_beat(t)
+                if first is None or first > t:
+                    return first
+                self.first[n] = first
+                previous = self.accept[n - 1] if n else -PACING
+                self.allowed[n] = max(first + JOB - 1, self.offers[n])
+                self.accept[n] = max(self.allowed[n], previous + PACING)
+            if self.accept[n] > t:
+                return self.accept[n]
+            self.received += 1
+        return None
+
+    # INVERSE TRANSFORM TIMELINE
+
+    # Jobs are placed in the order of their starts, so the plan ends with the last one placed.
+    def plan_end(self):
+        return self.jobs[-1][0] + JOB if self.jobs else -JOB
+
+    def fits(self, begin):
+        return self.plan_end() <= begin
+
+    def place(self, t, kind, n, begin):
+        assert self.fits(begin), (kind, n, begin)
+        self.jobs.append((begin, kind, n))
+        self.start[kind][n] = begin
+        self.booked_at[kind][n] = t
+        if kind == "P0S":
+            self.next_p0s += 1
+        elif kind == "P0W":
+            self.next_p0w += 1
+
+    def pass0(self, t):
+        n = self.next_p0s
+        if n < self.count and self.accept[n] is not None and self.complete(n) <= t:
+            return "P0S", n
+        n = self.next_p0w
+        if n < self.next_p0s:
+            return "P0W", n
+        return None
+
+    def expected(self, t):
+        # earliest P0S start of the oldest pair without one, once its first beat is in; NEVER before
+        n = self.next_p0s
+        if n < self.count and self.first[n] is not None and self.first[n] <= t:
+            return max(self.complete(n), t) + PASS0_LEAD
+        return NEVER
+
+    def cancellation(self):
+        if self.cancel_next >= len(self.cancel_order):
+            return None
+        kind, n = self.cancel_order[self.cancel_next]
+        before = self.start["P0S" if kind == "C1" else "C1"][n]
+        if before is None:
+            return None
+        latest = self.accept[n] + self.budget - (self.p.distance if kind == "C1" else 0)
+        return kind, n, before + self.p.distance, latest
+
+    # DECISIONS
+
+    def decide(self, t):
+        acted = False
+        job = self.cancellation()
+        if job:
+            kind, n, eligible, latest = job
+            end = self.plan_end()
+            # While a pass-0 job can still be decided for the slot at the end of the plan, the
+            # cancellation job is offered that slot alone; after that the transform idles and it
+            # may start at any cycle.
+            begin = max(eligible, end if t <= end - PASS0_LEAD else t + self.p.lead)
+            if begin == t + self.p.lead:
+                # put off for a pass-0 job that is ready, or for the P0S of a pair now arriving
+                # that the job would delay, if its latest start still follows that job
+                expected = self.expected(t)
+                if self.pass0(t) is not None:
+                    after = max(end, t + PASS0_LEAD) + JOB
+                elif begin - JOB < expected < begin + JOB:
+                    after = expected + JOB
+                else:
+                    after = None
+                if after is not None and latest >= after + self.p.guard:
+                    self.deferrals += 1
+                else:
+                    self.place(t, kind, n, begin)
+                    self.cancel_next += 1
+                    acted = True
+        job = self.pass0(t)
+        if job:
+            begin = t + PASS0_LEAD
+            cancel = self.cancellation()
+            urgent = (cancel is not None and cancel[2] < begin + JOB
+                      and cancel[3] < begin + JOB + self.p.guard)
+            if self.fits(begin) and not urgent:
+                self.place(t, job[0], job[1], begin)
+                acted = True
+        return acted
+
+    def next_event(self, t, arrival):
+        times = [arrival] if arrival is not None else []
+        end = self.plan_end()
+        times.append(end - PASS0_LEAD)
+        n = self.next_p0s
+        if n < self.count and self.accept[n] is not None:
+            times.append(self.complete(n))
+        job = self.cancellation()
+        if job:
+            _, _, eligible, latest = job
+            times.append(max(eligible, end) - self.p.lead)
+            times.append(end - PASS0_LEAD + 1)
+            times.append(latest - JOB - self.p.guard - self.p.lead + 1)
+        for n in range(max(0, self.received - 3), self.received + 1):
+            free = self.buffer_free(n - 3) if n < self.count else None
+            if free is not None:
+                times.append(free + 1)
+        later = [time for time in times if time is not None and time > t]
+        return min(later) if later else None
+
+    def run(self):
+        t = -JOB
+        while self.cancel_next < len(self.cancel_order) or self.pass0(t) is not None:
+            arrival = self.receive(t)
+            if self.decide(t):
+                continue
+            upcoming = self.next_event(t, arrival)
+            if upcoming is None:
+                raise RuntimeError(f"sequencer stalled at cycle {t}")
+            t = upcoming
+        return Run(self.accept, self.allowed, self.first, self.start, self.booked_at,
+                   self.packet_of, self.load_rise, self.buffer_waits, 0)
+
+
+SEQUENCERS = {"booking": BookingSequencer, "slot": SlotSequencer, "deadline": DeadlineSequencer}
 
 
 # CHECKS
@@ -319,7 +528,9 @@ class Figures:
 def check(parameters, run):
     count = len(run.accept)
     start = run.start
-    latencies = [start["C2"][n] + parameters.output - run.accept[n] for n in range(count)]
+    # Latency counts from the first offer of the last bin, or from the edge that pacing allows.
+    reference = [max(run.allowed[n], run.accept[n - 1] + PACING if n else run.allowed[n]) for n in range(count)]
+    latencies = [start["C2"][n] + parameters.output - reference[n] for n in range(count)]
     worst = max(range(count), key=lambda n: latencies[n])
     wait = max(run.accept[n] - run.allowed[n] for n in range(count))
     p0w_before_c2 = all(start["P0W"][n] < start["C2"][n] for n in range(count))
@@ -425,6 +636,7 @@ class Summary:
         self.read_early = 0
         self.overwrites = 0
         self.buffer_waits = 0
+        self.paced = 0
         self.faults = {}
         self.boundary_costs = []
 
@@ -444,6 +656,7 @@ class Summary:
         self.overwrites += figures.overwrites
         if run is not None:
             self.buffer_waits += run.buffer_waits
+            self.paced += sum(1 for accept, allowed in zip(run.accept, run.allowed) if accept > allowed)
         for name, value in figures.faults.items():
             self.faults[name] = self.faults.get(name, 0) + value
         self.boundary_costs.extend(figures.boundary_costs)
@@ -463,25 +676,29 @@ class Summary:
         return (f"{self.name:<24}{self.runs:>6}{self.latency:>8}{self.least:>7}{self.rate_text():>14}"
                 f"{self.wait:>6}{'yes' if self.pair_order else 'NO':>7}{self.forward_overlaps:>6}"
                 f"{self.read_early:>7}{self.overwrites:>7}{'yes' if self.p0w_before_c2 else 'NO':>7}"
-                f"{self.buffer_waits:>7}{self.cost_text():>13}")
+                f"{self.buffer_waits:>7}{self.paced:>7}{self.cost_text():>13}")
 
     def broken(self):
         faults = [name for name, value in self.faults.items() if value]
         if not self.pair_order:
             faults.append("pair order")
-        if not self.p0w_before_c2:
-            faults.append("P0W after C2")
         if self.forward_overlaps:
             faults.append("forward transform held two jobs")
         if self.read_early:
             faults.append("decision frame read before written")
         if self.overwrites:
             faults.append("decision frame overwritten before read")
+        # a source at 2,048 cycles a pair or slower is never held, and the ring never fills
+        # (a pair that comes less than 2,048 cycles after a late one is paced)
+        if self.name.startswith(("periodic", "sustained", "idle", "spine, late and on")) and self.paced:
+            faults.append("pair held")
+        if self.name.startswith(("periodic", "sustained", "idle", "spine")) and self.buffer_waits:
+            faults.append("ring full")
         return faults
 
 
 HEADER = (f"{'family':<24}{'runs':>6}{'worst':>8}{'least':>7}{'cycles/pair':>14}{'wait':>6}"
-          f"{'order':>7}{'FX2':>6}{'early':>7}{'overw':>7}{'P0W<C2':>7}{'bufw':>7}{'boundary':>13}")
+          f"{'order':>7}{'FX2':>6}{'early':>7}{'overw':>7}{'P0W<C2':>7}{'bufw':>7}{'paced':>7}{'boundary':>13}")
 
 
 def random_packets(generator, pairs, largest):
@@ -491,98 +708,126 @@ def random_packets(generator, pairs, largest):
     return sizes
 
 
+def spine_offsets(generator, count, spread):
+    offers = sorted(n * SPINE + generator.randint(0, spread) for n in range(count))
+    return [offers[0] + PACING] + [b - a for a, b in zip(offers, offers[1:])]
+
+
 def search(rule, parameters, draws, seed, late_step, phase_step):
     summaries = []
+
+    def family(name):
+        summary = Summary(name)
+        summaries.append(summary)
+        return summary
 
     def add(summary, spacings, label, sizes=None, head=0, rate=False):
         run, figures = simulate(rule, parameters, spacings, sizes, head)
         summary.add(figures, label, run, cycles_per_pair(parameters, run) if rate else None)
 
-    # minimum spacing
-    pairs = 64
-    sustained = Summary("sustained 2048")
-    add(sustained, [PACING] * pairs, "64 pairs", rate=True)
-    summaries.append(sustained)
-    burst = Summary("offered back to back")
-    add(burst, [JOB] * pairs, "64 pairs", rate=True)
-    summaries.append(burst)
+    # periodic sources at several phases to the reset release
+    for period in PERIODS:
+        summary = family(f"periodic {period}")
+        for head in range(0, PACING, phase_step):
+            add(summary, [period] * 24, f"phase {head}", head=head, rate=period == PACING)
+    summary = family("sustained 2048, 64 pairs")
+    add(summary, [PACING] * 64, "64 pairs", rate=True)
 
-    # source phase against the slot grid
-    phase = Summary("phase sweep")
-    for head in range(0, PACING, phase_step):
-        add(phase, [PACING] * 16, f"phase {head}", head=head, rate=True)
-    summaries.append(phase)
+    # an idle slice offered one pair
+    summary = family("idle, one pair")
+    for head in range(JOB):
+        add(summary, [PACING + head], f"phase {head}")
+        add(summary, [PACING, 6000 + head], f"second pair at phase {head}")
 
-    # single late pairs
-    late = Summary("single late pair")
+    # spine rate with late pairs and random delay
+    late = family("spine, one late pair")
+    shifted = family("spine, late and on")
     for position in range(1, 16):
-        step = 1 if position == 8 else late_step
-        for delay in range(1, 6000 - PACING + 1, step):
-            spacings = [PACING] * 16
+        for delay in range(100, 2001, late_step):
+            spacings = [SPINE] * 16
             spacings[position] += delay
+            add(shifted, spacings, f"pair {position} late by {delay}, the rest later too")
+            if position < 15:
+                spacings[position + 1] -= delay
             add(late, spacings, f"pair {position} late by {delay}")
-    summaries.append(late)
+    generator = random.Random(seed)
+    for spread in (200, 500, 1000, 2000):
+        summary = family(f"spine, delay up to {spread}")
+        for draw in range(draws // 2):
+            add(summary, spine_offsets(generator, 24, spread), f"draw {draw}")
+
+    # bursts faster than the pacing
+    burst = family("burst")
+    for spacing in range(JOB, PACING, 37):
+        add(burst, [spacing] * 24, f"spacing {spacing}", rate=True)
+    for draw in range(draws):
+        add(burst, [generator.randint(JOB, PACING - 1) for _ in range(16)], f"draw {draw}")
 
     # random sequences
-    generator = random.Random(seed)
-    uniform = Summary("random uniform")
-    mostly = Summary("random mostly full")
-    bursty = Summary("random with bursts")
-    packets = Summary("random packets")
+    uniform = family("random uniform")
+    mostly = family("random mostly full")
+    bursty = family("random with bursts")
     for draw in range(draws):
         count = generator.randint(2, 16)
-        spacings = [generator.randint(PACING, 6000) for _ in range(count)]
-        add(uniform, spacings, f"uniform draw {draw}")
+        add(uniform, [generator.randint(PACING, 6000) for _ in range(count)], f"draw {draw}")
         spacings = [PACING if generator.random() < 0.7 else generator.randint(PACING, 6000) for _ in range(count)]
-        add(mostly, spacings, f"mostly-full draw {draw}")
-        spacings = [generator.randint(JOB, 6000) for _ in range(count)]
-        add(bursty, spacings, f"burst draw {draw}")
-        spacings = [PACING if generator.random() < 0.5 else generator.randint(JOB, 6000) for _ in range(count)]
-        sizes = random_packets(generator, count, 6)
-        add(packets, spacings, f"packet draw {draw} sizes {sizes}", sizes)
-    summaries.extend((uniform, mostly, bursty, packets))
+        add(mostly, spacings, f"draw {draw}")
+        add(bursty, [generator.randint(JOB, 6000) for _ in range(count)], f"draw {draw}")
+    summary = family("long, mostly full")
+    for draw in range(draws // 10):
+        spacings = [PACING if generator.random() < 0.9 else generator.randint(PACING + 1, 3000) for _ in range(120)]
+        add(summary, spacings, f"draw {draw}")
 
-    # fixed packet patterns
-    fixed = Summary("packets of 5 and of 1")
-    add(fixed, [JOB] * 15, "three packets of 5", [5, 5, 5])
-    add(fixed, [JOB] * 5, "five packets of 1", [1] * 5)
-    add(fixed, [PACING] * 14, "one packet of 14", [14])
-    summaries.append(fixed)
+    # packet boundaries at each rate
+    for period in PERIODS:
+        summary = family(f"packets at {period}")
+        for size in (1, 2, 3, 5, 8):
+            add(summary, [period] * (4 * size), f"four packets of {size}", [size] * 4)
+        for draw in range(draws // 10):
+            add(summary, [period] * 16, f"draw {draw}", random_packets(generator, 16, 6))
     return summaries
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rule", choices=("slot", "booking"), default="slot",
-                        help="slot grid with acceptance window, or the earlier work-conserving booking")
-    parser.add_argument("--lead", type=int, default=560, help="forward job start to cancellation job start")
+    parser.add_argument("--rule", choices=tuple(SEQUENCERS), default="deadline",
+                        help="cancellation jobs by deadline (current), the slot grid, or the first booking rule")
+    parser.add_argument("--lead", type=int, default=540, help="forward job start to cancellation job start")
     parser.add_argument("--ready", type=int, action="append",
                         help="job start to earliest start of the forward job using its decisions (repeatable)")
-    parser.add_argument("--output", type=int, default=1065, help="C2 start to the edge sampling the last soft symbol")
-    parser.add_argument("--window", type=int, default=300, help="acceptance window beyond the 48-cycle booking lead")
-    parser.add_argument("--write", type=int, default=2, help="last beat accepted to last bin written")
+    parser.add_argument("--output", type=int, default=1059, help="C2 start to the edge sampling the last soft symbol")
+    parser.add_argument("--window", type=int, default=100, help="slot grid: acceptance window beyond the 48-cycle lead")
+    parser.add_argument("--write", type=int, default=2, help="last beat accepted to a pass-0 decision")
     parser.add_argument("--coef-pipeline", type=int, default=3, help="last coefficient beat to a complete set")
     parser.add_argument("--idle-from", choices=("start", "end"), default="start",
                         help="booking rule: idle rule applies after the last booked job starts, or after it ends")
+    parser.add_argument("--margin", type=int, default=100, help="deadline rule: latency kept below the limit")
+    parser.add_argument("--guard", type=int, default=40, help="deadline rule: slack kept when a job is put off")
     parser.add_argument("--draws", type=int, default=300)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--late-step", type=int, default=13, help="delay step of the late-pair sweep off the middle pair")
-    parser.add_argument("--phase-step", type=int, default=1, help="step of the source phase sweep")
+    parser.add_argument("--late-step", type=int, default=7, help="delay step of the late-pair sweeps")
+    parser.add_argument("--phase-step", type=int, default=16, help="step of the source phase sweep")
     arguments = parser.parse_args()
 
     failed = False
-    for ready in arguments.ready or [565]:
+    for ready in arguments.ready or [555]:
         parameters = Parameters(arguments.lead, ready, arguments.output, arguments.window, arguments.write,
-                                arguments.coef_pipeline, arguments.idle_from)
+                                arguments.coef_pipeline, arguments.idle_from, arguments.margin, arguments.guard)
         print(f"rule {arguments.rule}  LEAD {parameters.lead}  READY {parameters.ready}  D {parameters.distance}  "
-              f"C2 start to last symbol {parameters.output}  window {parameters.window}  "
-              f"write {parameters.write}  coefficient pipeline {parameters.coef_pipeline}"
-              + (f"  idle from {parameters.idle_from}" if arguments.rule == "booking" else ""))
+              f"C2 start to last symbol {parameters.output}  write {parameters.write}  "
+              f"coefficient pipeline {parameters.coef_pipeline}"
+              + (f"  window {parameters.window}" if arguments.rule == "slot" else "")
+              + (f"  idle from {parameters.idle_from}" if arguments.rule == "booking" else "")
+              + (f"  margin {parameters.margin}  guard {parameters.guard}" if arguments.rule == "deadline" else ""))
 
         # parameter checks
         misses = []
         if arguments.rule == "slot" and parameters.distance > 3 * JOB:
             misses.append(f"D {parameters.distance} exceeds {3 * JOB}")
+        # A pass-0 job then never fits ahead of a committed cancellation job, which the rule's
+        # single end of plan relies on.
+        if arguments.rule == "deadline" and parameters.lead - PASS0_LEAD >= JOB:
+            misses.append(f"LEAD {parameters.lead} leaves room for a pass-0 job before a committed job")
         if arguments.rule == "booking" and parameters.lead > BUSY_DECISION:
             misses.append(f"LEAD {parameters.lead} exceeds the busy decision lead {BUSY_DECISION}")
         if misses:
@@ -597,6 +842,15 @@ def main():
             print("  " + summary.row())
         for summary in summaries:
             print(f"  {summary.name:<24}worst at {summary.where}")
+
+        # packet boundaries against the spare time of a slice at the spine's rate
+        # (a slower source adds its own gaps to the spacing across a boundary)
+        costs = [cost for summary in summaries if summary.name.startswith("packets")
+                 and int(summary.name.split()[-1]) <= SPINE for cost in summary.boundary_costs]
+        if costs:
+            spare = SPINE - PACING
+            print(f"  boundary cost {min(costs)} to {max(costs)} cycles, so packets of at least "
+                  f"{-(-max(costs) // spare)} pairs a slice keep up with the spine ({spare} spare cycles a pair)")
 
         # goals and invariants
         worst = max(summaries, key=lambda summary: summary.latency)

@@ -1,6 +1,11 @@
 Schedule search: booking rule against slot grid
 ===============================================
 
+This record is kept for the decisions it made. Its figures count the latency
+from the edge that accepts the last beat, which the slot grid held back to fit
+its grid, and the defaults of ``model/schedule.py`` have since changed: the
+rule in use and its search are in ``runs/schedule_deadline.rst``.
+
 The job-level search in ``model/schedule.py`` books whole 512-cycle jobs on
 the two transforms and measures, for every pair, the cycles from the edge
 that accepts its last beat to the edge that samples its last soft symbol. All
