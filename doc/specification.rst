@@ -192,54 +192,78 @@ runs the two remodulation jobs, each a fixed offset (LEAD) ahead of its
 cancellation job. D is the time from the start of a job on the inverse
 transform to the earliest start of the job that cancels its decisions: the
 inverse transform's latency, the slicer, the eight cycles that fill a decision
-word, the store's write and read, the remodulator and LEAD, about 1,125 cycles.
-D is more than two jobs and less than three, so a cancellation job starts three
-jobs after the job it depends on.
+word, the store's write and read, the remodulator and LEAD.
+In the RTL, LEAD is 540 cycles and D is 1,095. Soft symbols must leave in
+pair order, so the cancellation jobs run C1(0), C2(0), C1(1), C2(1) and so on,
+while P0S and P0W of a later pair may run before an earlier pair's C2.
 
-The inverse transform works on a fixed grid of 512-cycle slots, and every job
-fills one slot. A pair is booked when its last beat is accepted at cycle t:
+The sequencer keeps one plan of the inverse transform, in start order, and
+places each job at its end. It never holds a beat to fit its plan:
+``spec_ready`` is held only for reset, a packet boundary, a full buffer ring
+(these at a pair's first beat) and pacing (at its last beat), so a pair's
+latency counts from the first offer of its last bin, or from the edge that
+pacing allows.
 
-- P0S(n) takes the first slot s that starts 48 or more cycles after t,
-  C1(n) the slot s+3 and C2(n) the slot s+6, and P0W(n) the first free one of
-  s+1 and s+2.
-- The last beat is accepted only in a cycle for which these slots are free and
-  s starts no more than 148 cycles after t. ``spec_ready`` is held low for a
-  pair's last beat until then. This acceptance window bounds the wait for P0S
-  whatever the arrival pattern, and any lag stays upstream, where it costs no
-  latency.
-- ``spec_ready`` also paces the input so that a pair's last bin is accepted no
-  sooner than 2,048 cycles after the previous pair's last bin. A burst is
-  therefore back-pressured instead of queued.
+- Pass-0 jobs go as early as possible. The next pass-0 job is P0S of the
+  oldest pair whose last beat is in, else P0W of the oldest pair whose P0S is
+  placed. It is decided 32 cycles before it starts, at the end of the plan
+  or, while the transform idles, at once.
+- Cancellation jobs go by deadline. The next cancellation job is committed
+  LEAD cycles before it starts, which is when its forward job starts. It is
+  offered the slot at the end of the plan once its decisions are written (D
+  after the start of the job it depends on), or, once the transform idles
+  and no pass-0 job took that slot, any later cycle.
+- A cancellation job is put off while a pass-0 job is ready, or while the P0S
+  of a pair whose first beat is in would overlap it, as long as its latest
+  start still follows that pass-0 job with 40 cycles to spare. The latest
+  start of C2(n) is 3,441 cycles (4,600 less 1,059 to the last symbol and a
+  margin of 100) after the edge from which pair n's latency counts, and that
+  of C1(n) is D earlier.
+- A pass-0 job is not decided where it would push the next cancellation job
+  past its latest start.
+- ``spec_ready`` paces the input so that a pair's last beat is accepted no
+  sooner than 2,048 cycles after the previous pair's last beat. A burst is
+  therefore back-pressured instead of queued, and its latency counts from
+  acceptance.
 
-At full load the slots fall into the frame P0S(n), P0W(n), C2(n-1), C1(n), and
-a later pair's slots never fall before an earlier pair's C2, so soft symbols
-leave in pair order.
+Because LEAD less the 32-cycle pass-0 lead is shorter than a job, no pass-0
+job fits ahead of a committed cancellation job, and the plan has a single end.
+At most two jobs are placed and not yet started: a pass-0 job and the
+cancellation job after it, or two cancellation jobs back to back.
 
-Latency from a pair's last bin:
+At full load the rule settles into the frame P0S(n), P0W(n), C2(n-1), C1(n).
+Between 2,149 and 2,982 cycles a pair it reaches P0S(n), C2(n-1), P0W(n),
+C1(n) with idle cycles, and at longer spacings C1 and C2 each D after the job
+before.
+
+Latency from a pair's last bin at full load:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cycles
-   * - acceptance to the P0S slot
-     - 48 to 148
-   * - P0S start to C1 start
+   * - last beat to P0S start
+     - 34
+   * - P0S start to C1 start (P0W and C2 of the pair before between)
      - 1,536
-   * - C1 start to C2 start
+   * - C1 start to C2 start (P0S and P0W of the next pair between)
      - 1,536
-   * - C2 through the inverse transform, slicer and output register
-     - 1,065
+   * - C2 start through the inverse transform, slicer and output register
+     - 1,059
    * - total
-     - 4,185 to 4,285 of 4,600
+     - 4,165 of 4,600
 
-A first rule without the slot grid, which booked each job work-conserving
-48 cycles before the job in front of it, missed the limit: the model's
-job-level search (``model/schedule.py``) found 4,800 cycles for a single late
-pair, because a pair that completed while a cancellation job was booked ahead
-waited behind it, and at full load that lag never recovered. The search of the
-slot-grid rule over pair spacings from 2,048 to 6,000 cycles, single late
-pairs, random sequences and packet boundaries is recorded in runs/.
+The model's job-level search (``model/schedule.py``) of this rule over
+periodic sources from 2,048 to 5,000 cycles a pair at 128 phases, an idle
+slice at every phase, late pairs and random delay at the spine's rate,
+bursts, random sequences and packet boundaries gave a worst latency of 4,460
+cycles, and no beat held except by pacing, a boundary or a full ring
+(runs/schedule_deadline.rst). Two earlier rules failed. A work-conserving
+rule that booked each job 48 cycles ahead reached 4,800 cycles for a single
+late pair. A grid of 512-cycle slots met the limit only from acceptance,
+because it held a last beat up to 411 cycles to fit the grid (5,202 cycles
+from the offer in the same search).
 
 Packet boundaries
 ~~~~~~~~~~~~~~~~~
@@ -253,11 +277,11 @@ accepted and has read its coefficients for the last time (its C2 has read bin
 own packet, whatever the order in which the estimator offers loads and
 spectra.
 
-A boundary costs 3,500 to 4,100 cycles of a slice's time (the last pair's C2
-slot, the load of 1,024 beats, the next pair's bins and its wait for a
-window), against 570 spare cycles a pair at the spine's rate. Eight slices
-therefore keep up only with packets of at least eight pairs a slice (64 block
-pairs); the integration notes state that minimum.
+A boundary costs 2,226 to 2,690 cycles of a slice's time (the last pair's C2,
+the load of 1,024 beats and the next pair's bins), against 570 spare cycles a
+pair at the spine's rate. Eight slices therefore keep up only with packets of
+at least five pairs a slice (40 block pairs); the integration notes state that
+minimum.
 
 Clocks, resets and modes
 ------------------------
