@@ -23,13 +23,14 @@ package fde_pkg;
   localparam int D = READY + LEAD;
   localparam int PACING = 2048;
 
-  // SLOT GRID
-  // A pair's last beat is taken only between these phases of a slot, so that its P0S slot starts
-  // 48 to 148 cycles later.
-  localparam int WINDOW_FIRST = JOB_CYCLES - 148;
-  localparam int WINDOW_LAST = JOB_CYCLES - 48;
-  localparam int FORWARD_SLOTS = (LEAD + JOB_CYCLES - 1) / JOB_CYCLES;
-  localparam int FORWARD_PHASE = FORWARD_SLOTS * JOB_CYCLES - LEAD;
+  // BOOKING
+  // A pass-0 job is decided PASS0_LEAD cycles before it starts, a cancellation job LEAD cycles
+  // before. C2 starts at the latest C2_LATEST cycles after its pair's last beat, which leaves a
+  // margin of 100 cycles below the 4,600-cycle limit.
+  localparam int PASS0_LEAD = 32;
+  localparam int OUTPUT_CYCLES = 1059;     // C2 start to the last soft symbol
+  localparam int C2_LATEST = 4600 - OUTPUT_CYCLES - 100;
+  localparam int DEFER_GUARD = 40;         // slack kept when a cancellation job is put off
   localparam int COEF_BEATS = 1024;
 
   // JOB KINDS

@@ -1,4 +1,4 @@
-// Pass sequencer: books transform jobs on a slot grid, owns buffer lifetimes and both input handshakes.
+// Pass sequencer: plans the transform jobs by deadline, owns buffer lifetimes and both input handshakes.
 module fde_seq
   import fde_pkg::*;
 (
@@ -48,18 +48,21 @@ module fde_seq
 );
 
   localparam logic [10:0] PACE_DONE = 11'(PACING - 1);
-  localparam logic [8:0] PHASE_LAST = 9'(JOB_CYCLES - 1);
-  localparam logic [8:0] FORWARD_GO = 9'(FORWARD_PHASE - 1);
+  localparam int WAIT_BITS = 11;
 
-  // A cancellation job must start no earlier than D after the job whose decisions it uses, and
-  // its forward job is started from the slot FORWARD_SLOTS ahead.
+  // No pass-0 job fits ahead of a committed cancellation job, so the plan has a single end.
   initial begin
-    assert (D <= 3 * JOB_CYCLES);
-    assert (FORWARD_SLOTS == 2 && FORWARD_PHASE >= 1);
+    assert (LEAD - PASS0_LEAD < JOB_CYCLES);
+    assert (LEAD + JOB_CYCLES < 2 ** WAIT_BITS);
   end
 
   function automatic logic [1:0] buffer_next(input logic [1:0] buffer);
     buffer_next = (buffer == 2'd2) ? 2'd0 : buffer + 2'd1;
+  endfunction
+
+  function automatic logic signed [TIME_BITS-1:0] time_to(input logic [TIME_BITS-1:0] moment,
+                                                         input logic [TIME_BITS-1:0] current);
+    time_to = $signed(moment - current);
   endfunction
 
   // TIME
@@ -75,37 +78,19 @@ module fde_seq
 
   assign time_now = now;
 
-  // SLOT GRID
-  logic [8:0] phase;
-  logic [2:0] slot;
-  logic       slot_end;
-
-  assign slot_end = (phase == PHASE_LAST);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      phase <= '0;
-      slot <= '0;
-    end else begin
-      phase <= phase + 9'd1;
-      if (slot_end) begin
-        slot <= slot + 3'd1;
-      end
-    end
-  end
-
-  // SLOT TABLE
-  // Entry k holds the job of the slot whose number is k modulo 8; an entry is freed when its job starts.
-  logic [7:0] entry_valid;
-  job_kind_t  entry_kind [8];
-  logic [1:0] entry_buffer [8];
-
   // PAIR BUFFERS
   logic [2:0]           busy;
+  logic [2:0]           complete;
   logic [2:0]           tag [3];
   logic [2:0]           stronger;
   logic [1:0]           qam [3];
   logic [TIME_BITS-1:0] stamp [3];
+  logic [TIME_BITS-1:0] c2_latest [3];
+  logic [2:0]           p0s_placed;
+  logic [2:0]           p0w_placed;
+  logic [2:0]           c1_placed;
+  logic [TIME_BITS-1:0] p0s_go [3];
+  logic [TIME_BITS-1:0] c1_go [3];
   logic [2:0]           p0w_read;
   logic [2:0]           c2_read;
   logic [1:0]           oldest_buffer;
@@ -156,41 +141,22 @@ module fde_seq
   assign first_beat = spec_transfer & (beat_count == 9'd0);
   assign last_beat = spec_transfer & (beat_count == 9'd511);
 
-  // ACCEPTANCE WINDOW
-  // The last beat is taken in the next cycle only if that cycle lies in the window and the pair's
-  // four slots are free then. Nothing else books in between, and no entry of those slots starts.
-  logic [2:0] offset_p0s;
-  logic [2:0] offset_p0w_early;
-  logic [2:0] offset_p0w_late;
-  logic [2:0] offset_c1;
-  logic [2:0] offset_c2;
-  logic       window_next;
-  logic       slots_free;
-
-  assign offset_p0s = slot + 3'd1;
-  assign offset_p0w_early = slot + 3'd2;
-  assign offset_p0w_late = slot + 3'd3;
-  assign offset_c1 = slot + 3'd4;
-  assign offset_c2 = slot + 3'd7;
-  assign window_next = (phase >= 9'(WINDOW_FIRST - 1)) & (phase <= 9'(WINDOW_LAST - 1));
-  assign slots_free = ~entry_valid[offset_p0s] & ~entry_valid[offset_c1] & ~entry_valid[offset_c2]
-                      & (~entry_valid[offset_p0w_early] | ~entry_valid[offset_p0w_late]);
-
   // SPECTRUM READY
   // The ready register must know whether the beat now on the port is taken, so the pin-side
-  // transfer only selects between two values that come from registers.
+  // transfer only selects between two values that come from registers. Only pacing holds a last
+  // beat.
   always_comb begin
     if (beat_count == 9'd0) begin
       ready_hold = set_valid & (pairs_left != 9'd0) & ~busy_next[write_buffer];
     end else if (beat_count == 9'd511) begin
-      ready_hold = pace_done & window_next & slots_free;
+      ready_hold = pace_done;
     end else begin
       ready_hold = 1'b1;
     end
     if (beat_count == 9'd511) begin
       ready_after_beat = (pairs_left > 9'd1) & ~busy_next[buffer_next(write_buffer)];
     end else if (beat_count == 9'd510) begin
-      ready_after_beat = pace_done & window_next & slots_free;
+      ready_after_beat = pace_done;
     end else begin
       ready_after_beat = 1'b1;
     end
@@ -258,54 +224,209 @@ module fde_seq
 
   assign idle = (in_flight == 3'd0);
 
-  // BOOKING
-  // The last beat books P0S in the next slot, P0W right after it or one later, C1 three slots
-  // after P0S and C2 three slots after C1.
-  logic       p0w_early;
-  logic       ix_go;
-  logic [2:0] slot_next;
+  // PLAN
+  // plan_wait counts down to the end of the plan, the first cycle at which another job may start.
+  // Two jobs at most are placed and not started: go_wait counts down to the start of each.
+  logic [WAIT_BITS-1:0] plan_wait;
+  logic [1:0]           placed;
+  logic [WAIT_BITS-1:0] go_wait [2];
+  job_kind_t            go_kind [2];
+  logic [1:0]           go_buffer [2];
+  logic                 ix_go;
+  logic                 aligned;
 
-  assign p0w_early = ~entry_valid[offset_p0w_early];
-  assign slot_next = slot + 3'd1;
-  assign ix_go = slot_end & entry_valid[slot_next];
+  assign ix_go = placed[0] & (go_wait[0] == '0);
+  assign aligned = plan_wait >= WAIT_BITS'(PASS0_LEAD);
+
+  // PASS-0 CANDIDATE
+  // P0S of the oldest pair whose last beat is in, else P0W of the oldest pair with its P0S placed.
+  logic [1:0] p0s_buffer;
+  logic [1:0] p0w_buffer;
+  logic       p0s_ready;
+  logic       p0w_ready;
+  logic       pass0_ready;
+  logic [1:0] pass0_buffer;
+  job_kind_t  pass0_kind;
+
+  assign p0s_ready = busy[p0s_buffer] & complete[p0s_buffer] & ~p0s_placed[p0s_buffer];
+  assign p0w_ready = busy[p0w_buffer] & p0s_placed[p0w_buffer] & ~p0w_placed[p0w_buffer];
+  assign pass0_ready = p0s_ready | p0w_ready;
+  assign pass0_buffer = p0s_ready ? p0s_buffer : p0w_buffer;
+  assign pass0_kind = p0s_ready ? JOB_P0S : JOB_P0W;
+
+  // ARRIVING PAIR
+  // While the oldest pair without a P0S is still arriving, its P0S starts at the earliest when the
+  // last beat can come (at one beat a cycle, and once pacing allows it) plus the pass-0 lead.
+  logic                        arriving;
+  logic [WAIT_BITS-1:0]        beats_left;
+  logic [WAIT_BITS-1:0]        pace_left;
+  logic [WAIT_BITS-1:0]        arrival_wait;
+  logic signed [WAIT_BITS+1:0] expected_rel;
+
+  assign arriving = (p0s_buffer == write_buffer) & (beat_count != 9'd0) & ~pass0_ready;
+  assign beats_left = WAIT_BITS'(9'd511 - beat_count);
+  assign pace_left = WAIT_BITS'(PACE_DONE - pace_count);
+  assign arrival_wait = (beats_left > pace_left) ? beats_left : pace_left;
+  assign expected_rel = $signed({2'b00, arrival_wait}) + (WAIT_BITS + 2)'(1 + PASS0_LEAD);
+
+  // CANCELLATION CANDIDATE
+  // Cancellation jobs run C1(n), C2(n), C1(n+1) in pair order. The next one may start D after the
+  // start of the job whose decisions it uses, and C2 by its pair's deadline.
+  logic                        cancel_c2;
+  logic [1:0]                  cancel_buffer;
+  logic                        cancel_exists;
+  logic [TIME_BITS-1:0]        cancel_eligible;
+  logic [TIME_BITS-1:0]        cancel_latest;
+  logic signed [TIME_BITS-1:0] eligible_rel;
+  logic signed [TIME_BITS-1:0] latest_rel;
+  logic                        due;
+  logic signed [TIME_BITS-1:0] after_rel;
+  logic                        overlap;
+  logic                        defer;
+  logic                        commit;
+  logic                        urgent;
+  logic                        pass0_go;
+
+  assign cancel_exists = busy[cancel_buffer] & (cancel_c2 ? c1_placed[cancel_buffer] : p0s_placed[cancel_buffer]);
+  assign cancel_eligible = (cancel_c2 ? c1_go[cancel_buffer] : p0s_go[cancel_buffer]) + TIME_BITS'(D);
+  assign cancel_latest = c2_latest[cancel_buffer] - (cancel_c2 ? '0 : TIME_BITS'(D));
+  assign eligible_rel = time_to(cancel_eligible, now);
+  assign latest_rel = time_to(cancel_latest, now);
+
+  // While a pass-0 job can still be decided for the slot at the end of the plan, the cancellation
+  // job is offered that slot alone. After that the transform idles and any cycle will do.
+  always_comb begin
+    if (aligned) begin
+      due = (eligible_rel <= TIME_BITS'(LEAD)) & (TIME_BITS'(plan_wait) <= TIME_BITS'(LEAD))
+            & ((eligible_rel == TIME_BITS'(LEAD)) | (plan_wait == WAIT_BITS'(LEAD)));
+    end else begin
+      due = eligible_rel <= TIME_BITS'(LEAD);
+    end
+  end
+
+  // The job is put off for a pass-0 job that is ready, or for the P0S of an arriving pair that it
+  // would delay, if its latest start still follows that job.
+  assign overlap = arriving & (expected_rel > (WAIT_BITS + 2)'(LEAD - JOB_CYCLES))
+                   & (expected_rel < (WAIT_BITS + 2)'(LEAD + JOB_CYCLES));
+
+  always_comb begin
+    if (pass0_ready) begin
+      after_rel = TIME_BITS'(aligned ? plan_wait : WAIT_BITS'(PASS0_LEAD)) + TIME_BITS'(JOB_CYCLES);
+    end else begin
+      after_rel = TIME_BITS'(expected_rel) + TIME_BITS'(JOB_CYCLES);
+    end
+  end
+
+  assign defer = (pass0_ready | overlap) & (latest_rel >= after_rel + TIME_BITS'(DEFER_GUARD));
+  assign commit = cancel_exists & due & ~defer;
+
+  // A pass-0 job may not push the next cancellation job past its latest start.
+  assign urgent = cancel_exists & (eligible_rel < TIME_BITS'(PASS0_LEAD + JOB_CYCLES))
+                  & (latest_rel < TIME_BITS'(PASS0_LEAD + JOB_CYCLES + DEFER_GUARD));
+  assign pass0_go = pass0_ready & (plan_wait <= WAIT_BITS'(PASS0_LEAD)) & ~urgent & ~commit;
+
+  // PLAN UPDATES
+  logic                 place;
+  logic [WAIT_BITS-1:0] place_wait;
+  job_kind_t            place_kind;
+  logic [1:0]           place_buffer;
+
+  assign place = commit | pass0_go;
+  assign place_wait = commit ? WAIT_BITS'(LEAD) : WAIT_BITS'(PASS0_LEAD);
+  assign place_kind = commit ? (cancel_c2 ? JOB_C2 : JOB_C1) : pass0_kind;
+  assign place_buffer = commit ? cancel_buffer : pass0_buffer;
+
+  logic [1:0]           placed_shift;
+  logic [WAIT_BITS-1:0] wait_shift [2];
+  job_kind_t            kind_shift [2];
+  logic [1:0]           buffer_shift [2];
+
+  // entry 1 moves up when entry 0 starts
+  always_comb begin
+    if (ix_go) begin
+      placed_shift = {1'b0, placed[1]};
+      wait_shift[0] = go_wait[1] - 1'b1;
+      wait_shift[1] = '0;
+      kind_shift[0] = go_kind[1];
+      kind_shift[1] = go_kind[1];
+      buffer_shift[0] = go_buffer[1];
+      buffer_shift[1] = go_buffer[1];
+    end else begin
+      placed_shift = placed;
+      for (int k = 0; k < 2; k++) begin
+        wait_shift[k] = go_wait[k] - WAIT_BITS'(placed[k]);
+        kind_shift[k] = go_kind[k];
+        buffer_shift[k] = go_buffer[k];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entry_valid <= '0;
+      plan_wait <= '0;
+      placed <= '0;
+      go_wait[0] <= '0;
+      go_wait[1] <= '0;
     end else begin
-      if (ix_go) begin
-        entry_valid[slot_next] <= 1'b0;
+      if (place) begin
+        plan_wait <= place_wait + WAIT_BITS'(JOB_CYCLES - 1);
+      end else if (plan_wait != '0) begin
+        plan_wait <= plan_wait - 1'b1;
       end
-      if (last_beat) begin
-        entry_valid[offset_p0s] <= 1'b1;
-        entry_valid[p0w_early ? offset_p0w_early : offset_p0w_late] <= 1'b1;
-        entry_valid[offset_c1] <= 1'b1;
-        entry_valid[offset_c2] <= 1'b1;
+      placed <= placed_shift;
+      go_wait <= wait_shift;
+      if (place) begin
+        placed[placed_shift[0]] <= 1'b1;
+        go_wait[placed_shift[0]] <= place_wait - 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (last_beat) begin
-      entry_kind[offset_p0s] <= JOB_P0S;
-      entry_kind[p0w_early ? offset_p0w_early : offset_p0w_late] <= JOB_P0W;
-      entry_kind[offset_c1] <= JOB_C1;
-      entry_kind[offset_c2] <= JOB_C2;
-      entry_buffer[offset_p0s] <= write_buffer;
-      entry_buffer[p0w_early ? offset_p0w_early : offset_p0w_late] <= write_buffer;
-      entry_buffer[offset_c1] <= write_buffer;
-      entry_buffer[offset_c2] <= write_buffer;
+    go_kind <= kind_shift;
+    go_buffer <= buffer_shift;
+    if (place) begin
+      go_kind[placed_shift[0]] <= place_kind;
+      go_buffer[placed_shift[0]] <= place_buffer;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n)
-    last_beat |-> (phase >= 9'(WINDOW_FIRST)) && (phase <= 9'(WINDOW_LAST)) && slots_free);
-  assert property (@(posedge clk) disable iff (!reset_n) last_beat |-> $past(pace_done));
+  assert property (@(posedge clk) disable iff (!reset_n) place |-> !placed_shift[1]);
+  assert property (@(posedge clk) disable iff (!reset_n) ix_go |-> !run_active || run_last);
+  assert property (@(posedge clk) disable iff (!reset_n) commit && cancel_c2 |-> latest_rel >= TIME_BITS'(LEAD));
+
+  // CANDIDATE POINTERS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      p0s_buffer <= '0;
+      p0w_buffer <= '0;
+      cancel_buffer <= '0;
+      cancel_c2 <= 1'b0;
+    end else if (place) begin
+      if (place_kind == JOB_P0S) begin
+        p0s_buffer <= buffer_next(p0s_buffer);
+      end
+      if (place_kind == JOB_P0W) begin
+        p0w_buffer <= buffer_next(p0w_buffer);
+      end
+      if (place_kind == JOB_C1) begin
+        cancel_c2 <= 1'b1;
+      end
+      if (place_kind == JOB_C2) begin
+        cancel_c2 <= 1'b0;
+        cancel_buffer <= buffer_next(cancel_buffer);
+      end
+    end
+  end
 
   // BUFFER UPDATES
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy <= '0;
+      complete <= '0;
+      p0s_placed <= '0;
+      p0w_placed <= '0;
+      c1_placed <= '0;
       p0w_read <= '0;
       c2_read <= '0;
       oldest_buffer <= '0;
@@ -316,8 +437,26 @@ module fde_seq
         end
         if (first_beat && write_buffer == 2'(i)) begin
           busy[i] <= 1'b1;
+          complete[i] <= 1'b0;
+          p0s_placed[i] <= 1'b0;
+          p0w_placed[i] <= 1'b0;
+          c1_placed[i] <= 1'b0;
           p0w_read[i] <= 1'b0;
           c2_read[i] <= 1'b0;
+        end
+        if (last_beat && write_buffer == 2'(i)) begin
+          complete[i] <= 1'b1;
+        end
+        if (place && place_buffer == 2'(i)) begin
+          if (place_kind == JOB_P0S) begin
+            p0s_placed[i] <= 1'b1;
+          end
+          if (place_kind == JOB_P0W) begin
+            p0w_placed[i] <= 1'b1;
+          end
+          if (place_kind == JOB_C1) begin
+            c1_placed[i] <= 1'b1;
+          end
         end
         if (run_last && run_buffer == 2'(i) && run_kind == JOB_P0W) begin
           p0w_read[i] <= 1'b1;
@@ -344,17 +483,24 @@ module fde_seq
       end
       if (last_beat && write_buffer == 2'(i)) begin
         stamp[i] <= now;
+        c2_latest[i] <= now + TIME_BITS'(C2_LATEST);
+      end
+      if (place && place_buffer == 2'(i) && place_kind == JOB_P0S) begin
+        p0s_go[i] <= now + TIME_BITS'(PASS0_LEAD);
+      end
+      if (place && place_buffer == 2'(i) && place_kind == JOB_C1) begin
+        c1_go[i] <= now + TIME_BITS'(LEAD);
       end
     end
   end
 
   // INVERSE JOB RUN
-  logic      head_stream;
-  job_kind_t head_kind;
+  logic       head_stream;
+  job_kind_t  head_kind;
   logic [1:0] head_buffer;
 
-  assign head_kind = entry_kind[slot_next];
-  assign head_buffer = entry_buffer[slot_next];
+  assign head_kind = go_kind[0];
+  assign head_buffer = go_buffer[0];
   assign head_stream = stronger[head_buffer] ^ (head_kind == JOB_P0W || head_kind == JOB_C1);
 
   always_ff @(posedge clk) begin
@@ -393,33 +539,25 @@ module fde_seq
   assign job_stamp = run_stamp;
 
   // FORWARD JOB START
-  // The forward job of the slot FORWARD_SLOTS ahead starts LEAD cycles before that slot. A C1 job
+  // A committed cancellation job's forward job starts now, LEAD cycles ahead of it. A C1 job
   // cancels the stronger stream, whose decisions sit in bank 0, and C2 the weaker one.
-  logic       fx_go;
-  logic [2:0] forward_entry;
-  logic [1:0] forward_buffer;
-  job_kind_t  forward_kind;
-  logic       forward_stream;
+  logic forward_stream;
 
-  assign forward_entry = slot + 3'(FORWARD_SLOTS);
-  assign forward_buffer = entry_buffer[forward_entry];
-  assign forward_kind = entry_kind[forward_entry];
-  assign fx_go = (phase == FORWARD_GO) & entry_valid[forward_entry] & forward_kind[1];
-  assign forward_stream = stronger[forward_buffer] ^ (forward_kind == JOB_C2);
+  assign forward_stream = stronger[cancel_buffer] ^ cancel_c2;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       forward_start <= 1'b0;
     end else begin
-      forward_start <= fx_go;
+      forward_start <= commit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fx_go) begin
-      forward_bank <= forward_kind == JOB_C2;
-      forward_tag <= tag[forward_buffer];
-      forward_qam <= qam[forward_buffer][forward_stream];
+    if (commit) begin
+      forward_bank <= cancel_c2;
+      forward_tag <= tag[cancel_buffer];
+      forward_qam <= qam[cancel_buffer][forward_stream];
     end
   end
 
