@@ -5,7 +5,9 @@ The plan was reviewed before any design work, against the requirements
 alone. Each row is a fault that was shown with a failing case, the fix now in
 the specification, and the test or run that covers it. R1 to R10 come from the
 first review of the plan, N1 and N2 from a second one, and N3 from the
-model's job-level search of the sequencer.
+model's job-level search of the sequencer. S1 and S2 come from a review of the
+slot-grid sequencer against the requirements and the specification, and D1
+onwards from the review of the deadline rule that replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,31 @@ model's job-level search of the sequencer.
        by about 4,285 cycles for every arrival pattern.
      - ``model/schedule.py`` (both rules); bench runs ``workload``,
        ``random_spacing`` and ``backpressure``
+   * - S1
+     - The slot grid met the latency limit only from the edge that accepted
+       the last beat, and held that beat to fit its grid. An idle slice
+       offered beat 511 at grid phase 465 held it 411 cycles (4,689 cycles
+       from the offered bin, 89 of 512 phases over 4,600). A source at the
+       spine's rate was held on about one pair in six, up to 920 cycles
+       (5,198 cycles from the offered bin in a model of the rules over 200
+       pairs), while ``LATENCY_MAX`` read 4,278.
+     - serious
+     - Latency counts from the first offer of the last bin, and
+       ``spec_ready`` is held only for reset, a boundary, a full ring and
+       pacing. The grid gave way to a rule that plans cancellation jobs by
+       deadline and pass-0 jobs as early as possible (specification,
+       Schedule). The job-level search of the new rule: worst 4,460 cycles
+       from the offered bin, no beat held otherwise; of the grid: 5,202.
+     - ``model/schedule.py`` (``runs/schedule_deadline.rst``),
+       ``model/test_schedule.py``; bench runs that print and assert the
+       latency from the offered bin
+   * - S2
+     - The specification said that a later pair's slots never fall before an
+       earlier pair's C2 (P0S and P0W of the next pair do); the model's
+       window defaulted to 300 cycles against the RTL's 100; the latency
+       table gave 1,065 cycles from C2's start against 1,058 in the RTL.
+     - minor
+     - Statements corrected: order holds because cancellation jobs run in
+       pair order; the model's defaults are the RTL's depths (1,059 cycles
+       to the edge that samples the last symbol).
+     - reading of the specification against the RTL and the model

@@ -16,8 +16,11 @@ The bit-exact arithmetic is in :doc:`arithmetic`, and everything seen at the
 ports and registers in :doc:`interface`. This note covers the architecture,
 the schedule, clocking, the floorplan and the budgets.
 
-The RTL is frozen at commit 16b27e8. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 16b27e8, and the outline was derived from that
+netlist. A review of the sequencer (design review, S1) then gave a reason to
+replace its booking rule, and the RTL is frozen again at commit 9418fe4 with
+the outline unchanged. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 Throughput
 ----------
