@@ -469,19 +469,15 @@ Utilization
 
 Utilization is the floorplan's: the frozen netlist's cells at their scan size
 (each flop counted as the scan flop it becomes), the taps and the macros, over
-the core area. That is the figure that sized the outline, and it must lie
-within 0.21 points of 54%. The tolerance is the rounding of the outline to the
-row grid. One row more of core height adds (4 x 140.13 + 2 x 1.35) x 0.27 =
-152 um2, 0.38% of the 39,651 um2 core, which lowers utilization by 0.21
-points.
-
-On the frozen outline the figure is 53.83%. The rounding takes 0.05 points
-of the difference, since the core height was rounded up from 140.06 um. The
-taps take the other 0.12 points, because the layout holds 5,239 taps
-(153 um2) against the outline's estimate of 6,912 (202 um2), as the macros
-cover part of the rows. Note that the tolerance also admits the outline one
-row lower (54.03%), which the rounding never chooses, while the outline one
-row higher (53.62%) fails.
+the core area. That is the figure that sized the outline. The netlist of the
+first freeze gave 53.83% on the outline (the core height rounded up to whole
+rows, and 5,239 taps placed against an estimate of 6,912, since the macros
+cover part of the rows). The outline was then frozen at 519 rows, and the
+sequencer change after the freeze added about 140 um2 of cells at scan size,
+so the netlist of the second freeze gives 54.24% on the same outline. The
+cell report holds the figure to 54% at the requirement's precision (within
+0.5 points) and the core to exactly 519 rows, so that any other outline fails
+(one row fewer gives 54.62%).
 
 Placement repair, the clock tree and hold repair add cells to the layout, so
 its own utilization (every instance but fill and decaps over the core) is

@@ -28,6 +28,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_FLOORPLAN_TCL = $(FDE_FLOW)/outline.tcl
 export FDE_UTILIZATION = 0.54
 export FDE_CORE_MARGIN = 1.35
+# frozen outline: 519 rows of 0.27 um, die 285.66 x 142.83 um
+export FDE_CORE_ROWS = 519
 export POST_FLOORPLAN_TCL = $(FDE_FLOW)/scan_replace.tcl
 export MAX_ROUTING_LAYER = M7
 

@@ -28,24 +28,19 @@ set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set row_height [expr {double([$tap getHeight]) / $dbu}]
 
 # CORE AND DIE
-# The die is 2:1, and its core holds the cells, taps and macros at the target utilization.
-set utilization $::env(FDE_UTILIZATION)
+# The outline was frozen with the RTL: a 2:1 die whose core held the frozen netlist's cells,
+# taps and macros at the target utilization, with the core height rounded up to whole rows.
+# It is set here by its row count, and the current netlist's utilization is printed against it.
 set margin $::env(FDE_CORE_MARGIN)
-set tap_share 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-  # (2h + 2m)(h) = core area with the die at 2:1: core width is 2 * core height + 2 * margin
-  set core_height [expr {(-$margin + sqrt($margin * $margin + 2.0 * $core_area)) / 2.0}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-  set core_width [expr {2.0 * $core_height + 2.0 * $margin}]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps [expr {$rows * (2 + $core_width / 25.0)}]
-  set tap_share [expr {$taps * $tap_area / ($core_width * $core_height)}]
-}
+set core_height [expr {$::env(FDE_CORE_ROWS) * $row_height}]
+set core_width [expr {2.0 * $core_height + 2.0 * $margin}]
+set taps [expr {$::env(FDE_CORE_ROWS) * (2 + $core_width / 25.0)}]
+set tap_share [expr {$taps * $tap_area / ($core_width * $core_height)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height) + $tap_share}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-puts [format "Outline: cells %.0f um2 (scan size), macros %.0f um2, taps %.1f%%, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area [expr {100 * $tap_share}] $core_width $core_height $die_width $die_height]
+puts [format "Outline: cells %.0f um2 (scan size), macros %.0f um2, taps %.1f%%, utilization %.1f%%, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area [expr {100 * $tap_share}] [expr {100 * $utilization}] $core_width $core_height $die_width $die_height]

@@ -126,7 +126,6 @@ module fde_seq
   logic [10:0] pace_count;
   logic [9:0]  coef_count;
   logic [2:0]  in_flight;
-  logic [2:0]  busy_next;
   logic        pace_done;
   logic        load_finishing;
   logic        first_beat;
@@ -135,7 +134,6 @@ module fde_seq
   logic        ready_after_beat;
   logic        all_read;
 
-  assign busy_next = busy & ~freed;
   assign pace_done = pace_count == PACE_DONE;
   assign load_finishing = coef_transfer & (coef_count == 10'(COEF_BEATS - 1));
   assign first_beat = spec_transfer & (beat_count == 9'd0);
@@ -144,17 +142,18 @@ module fde_seq
   // SPECTRUM READY
   // The ready register must know whether the beat now on the port is taken, so the pin-side
   // transfer only selects between two values that come from registers. Only pacing holds a last
-  // beat.
+  // beat. A buffer counts as free one cycle after it is freed, which keeps the running job's
+  // state off the path to the pins.
   always_comb begin
     if (beat_count == 9'd0) begin
-      ready_hold = set_valid & (pairs_left != 9'd0) & ~busy_next[write_buffer];
+      ready_hold = set_valid & (pairs_left != 9'd0) & ~busy[write_buffer];
     end else if (beat_count == 9'd511) begin
       ready_hold = pace_done;
     end else begin
       ready_hold = 1'b1;
     end
     if (beat_count == 9'd511) begin
-      ready_after_beat = (pairs_left > 9'd1) & ~busy_next[buffer_next(write_buffer)];
+      ready_after_beat = (pairs_left > 9'd1) & ~busy[buffer_next(write_buffer)];
     end else if (beat_count == 9'd510) begin
       ready_after_beat = pace_done;
     end else begin
@@ -162,14 +161,14 @@ module fde_seq
     end
   end
 
-  assign spec_ready_next = load_finishing ? ~busy_next[write_buffer]
+  assign spec_ready_next = load_finishing ? ~busy[write_buffer]
                                           : (spec_transfer ? ready_after_beat : ready_hold);
 
   // COEFFICIENT READY
   always_comb begin
     all_read = 1'b1;
     for (int i = 0; i < 3; i++) begin
-      if (busy[i] && !c2_read[i] && !(run_last && run_buffer == 2'(i) && run_kind == JOB_C2)) begin
+      if (busy[i] && !c2_read[i]) begin
         all_read = 1'b0;
       end
     end
@@ -235,7 +234,6 @@ module fde_seq
   logic                 ix_go;
   logic                 aligned;
 
-  assign ix_go = placed[0] & (go_wait[0] == '0);
   assign aligned = plan_wait >= WAIT_BITS'(PASS0_LEAD);
 
   // PASS-0 CANDIDATE
@@ -332,6 +330,16 @@ module fde_seq
   logic [1:0]           place_buffer;
 
   assign place = commit | pass0_go;
+
+  // The start is registered: the head entry's count is at 1 one cycle before, and the next entry
+  // is at least a job behind.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ix_go <= 1'b0;
+    end else begin
+      ix_go <= placed[0] & (go_wait[0] == WAIT_BITS'(1)) & ~ix_go;
+    end
+  end
   assign place_wait = commit ? WAIT_BITS'(LEAD) : WAIT_BITS'(PASS0_LEAD);
   assign place_kind = commit ? (cancel_c2 ? JOB_C2 : JOB_C1) : pass0_kind;
   assign place_buffer = commit ? cancel_buffer : pass0_buffer;

@@ -7,6 +7,7 @@ set utilization_pct $::env(CELL_UTILIZATION_PCT)
 set tolerance_pct $::env(CELL_UTILIZATION_TOLERANCE_PCT)
 set aspect $::env(CELL_ASPECT)
 set margin_um $::env(CELL_CORE_MARGIN)
+set frozen_rows $::env(CELL_CORE_ROWS)
 set hold_pattern $::env(CELL_HOLD_PATTERN)
 
 proc area {master dbu} {
@@ -97,6 +98,9 @@ set core_height [expr {double([$core dy]) / $dbu}]
 set core_area [expr {$core_width * $core_height}]
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+# Rows are cut around the macros, so they are counted by height.
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [expr {round(double([$core dy]) / $site_height)}]
 
 # NETLIST AT SCAN SIZE
 # The flow's own scan swap runs on the netlist, so flops count as the scan flops they become.
@@ -168,6 +172,9 @@ if {abs($floorplan_pct - $utilization_pct) > $tolerance_pct} {
 }
 if {$corners != 2 || abs($ratio - $aspect) > 0.01 * $aspect} {
   miss [format "die %.2f x %.2f um, target a %s:1 rectangle" $width $height $aspect]
+}
+if {$rows != $frozen_rows} {
+  miss [format "core of %d rows (%.2f um high), target the frozen %d rows" $rows $core_height $frozen_rows]
 }
 set margin [expr {round($margin_um * $dbu)}]
 foreach side $margins {
