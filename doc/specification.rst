@@ -18,9 +18,11 @@ the schedule, clocking, the floorplan and the budgets.
 
 The RTL was frozen at commit 16b27e8, and the outline was derived from that
 netlist. A review of the sequencer (design review, S1) then gave a reason to
-replace its booking rule, and the RTL is frozen again at commit 9418fe4 with
-the outline unchanged. After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+replace its booking rule (commit 9418fe4), and the first placement of that
+netlist gave a reason to register two of its control paths (commit dadaffc,
+placed setup slack from -247 ps to -17 ps). The RTL is frozen again at
+dadaffc, with the outline unchanged. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 Throughput
 ----------
