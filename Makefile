@@ -34,6 +34,7 @@ synth: $(BUILD)/synth.v
 place: $(BUILD)/placed.def
 
 include tools/flow.mk
+include handoff/handoff.mk
 
 # ROUTING AND HAND-OFF
 route: $(FLOW_RESULTS)/5_route.odb
