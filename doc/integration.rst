@@ -2,20 +2,293 @@ Integration notes
 =================
 
 These notes are for the chip team that places eight Tabuaeran-FDE slices on
-the baseband spine.
+the baseband spine. The slice is a flat ASAP7 block of 285.66 x 142.83 um
+with 13 SRAM macros, clocked by ``clk`` at 1.125 GHz and ``pclk`` at 200 MHz.
+It ships in two revisions: ``base`` for the engineering samples and
+``production``, the ECO of the same layout under the production hold and
+transition limits. Pins, outline, power grid, macros and clock tree are the
+same in both.
 
-Placement and pins
-------------------
+Hand-off views
+--------------
 
-- The block is a 2:1 rectangle with every pin on its south (long) edge, in
-  the spine's order west to east: APB, spectra, coefficients, clock and scan,
-  soft symbols. Bits ascend west to east, I before Q.
-- Signal routing stays on M2 to M7. The supply pins are the M8 straps of the
-  block's grid. The block's static IR drop is within 2% of 0.63 V by itself;
-  the chip's grid must keep its own share on top of that.
-- Port budgets are counted from the mean clock arrival at the block's
-  registers: spectra 356 ps, coefficients 400 ps, outputs 356 ps, APB 2.5 ns
-  each way, with a BUFx4 driver and 10 fF of load at each port.
+``make handoff REVISION=base`` (or ``production``) builds the views from the
+revision's final layout into ``build/handoff/REVISION/`` and then runs
+``make handoff-check`` on them. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written from
+   * - ``fde.gds``
+     - layout, top cell ``fde``
+     - the flow's merged GDS of the revision
+   * - ``fde.lef``
+     - abstract: pins, supply straps, and M1 to M8 blocked over the whole
+       outline
+     - the final database
+   * - ``fde_SS.lib``, ``fde_FF.lib``
+     - timing model, cell ``fde`` in libraries ``fde_SS`` and ``fde_FF``,
+       functional mode
+     - the final database, the corner's SPEF and the functional constraints
+       without their port drivers, one corner in each session
+   * - ``fde.v``
+     - final netlist, flat
+     - the flow's final netlist of the revision
+   * - ``fde_SS.spef``, ``fde_FF.spef``
+     - extracted parasitics
+     - the final DEF
+   * - ``fde_func.sdc``, ``fde_shift.sdc``
+     - constraints of each mode, in plain SDC
+     - the final database with both corners loaded
+
+Pins
+----
+
+All 339 signal pins stand on the south (long) edge, in the spine's order
+west to east, bits ascending west to east, I before Q. Each is a 0.024 x
+0.6 um shape on M5 at the die edge, on average 0.835 um from the next. The table gives
+the centre of the first and last pin of each group. Budgets are those the
+block was closed against, counted from the mean clock arrival at its
+registers, with a BUFx4 driver and 10 fF of load at each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - bits
+     - side
+     - layer
+     - x (um)
+     - clock
+     - budget
+   * - ``pclk``
+     - in
+     - 1
+     - S
+     - M5
+     - 1.79
+     - clock
+     -
+   * - ``preset_n``
+     - in
+     - 1
+     - S
+     - M5
+     - 2.60
+     - asynchronous
+     - 4 ns in shift
+   * - ``apb_addr``
+     - in
+     - 12
+     - S
+     - M5
+     - 3.42 to 12.64
+     - ``pclk``
+     - 2.5 ns
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 3
+     - S
+     - M5
+     - 13.45 to 15.13
+     - ``pclk``
+     - 2.5 ns
+   * - ``apb_wdata``
+     - in
+     - 32
+     - S
+     - M5
+     - 15.95 to 41.82
+     - ``pclk``
+     - 2.5 ns
+   * - ``apb_strb``, ``apb_prot``
+     - in
+     - 7
+     - S
+     - M5
+     - 42.68 to 47.68
+     - ``pclk``
+     - 2.5 ns
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - out
+     - 34
+     - S
+     - M5
+     - 48.49 to 76.04
+     - ``pclk``
+     - 2.5 ns
+   * - ``spec_valid``
+     - in
+     - 1
+     - S
+     - M5
+     - 76.91
+     - ``clk``
+     - 356 ps
+   * - ``spec_ready``
+     - out
+     - 1
+     - S
+     - M5
+     - 77.72
+     - ``clk``
+     - 356 ps
+   * - ``spec_data``
+     - in
+     - 48
+     - S
+     - M5
+     - 78.54 to 117.80
+     - ``clk``
+     - 356 ps
+   * - ``coef_valid``
+     - in
+     - 1
+     - S
+     - M5
+     - 118.62
+     - ``clk``
+     - 400 ps
+   * - ``coef_ready``
+     - out
+     - 1
+     - S
+     - M5
+     - 119.44
+     - ``clk``
+     - 356 ps
+   * - ``coef_data``
+     - in
+     - 128
+     - S
+     - M5
+     - 120.30 to 226.28
+     - ``clk``
+     - 400 ps
+   * - ``clk``
+     - in
+     - 1
+     - S
+     - M5
+     - 227.15
+     - clock
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - S
+     - M5
+     - 227.96
+     - asynchronous
+     - 4 ns in shift
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     - S
+     - M5
+     - 228.78 to 229.64
+     - static
+     -
+   * - ``scan_in``
+     - in
+     - 16
+     - S
+     - M5
+     - 230.46 to 242.99
+     - ``clk``, bit 15 ``pclk``
+     - 356 ps, 4 ns in shift
+   * - ``scan_out``
+     - out
+     - 16
+     - S
+     - M5
+     - 243.85 to 256.33
+     - ``clk``, bit 15 ``pclk``
+     - 356 ps, 4 ns in shift
+   * - ``soft_valid``, ``soft_data``
+     - out
+     - 33
+     - S
+     - M5
+     - 257.20 to 283.88
+     - ``clk``
+     - 356 ps
+
+The abstract blocks M1 to M8 over the whole outline, so the chip routes no
+signal across the slice below M9. The slice uses M2 to M7 for signals and M8
+for its supply straps only.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are the horizontal M8 straps of the
+block's grid, 1.6 um wide, from x = 1.35 to 284.31 um, 13 of each rail.
+``VDD`` straps are centred at y = 6.65 + 10.8 k um and ``VSS`` straps at
+y = 4.05 + 10.8 k um (k = 0 to 12). They are fed through V8 where the chip's
+vertical M9 straps cross them.
+
+- The chip's M9 straps must cross the slice at least every 10.8 um, VDD and
+  VSS in turn, so that each rail is fed every 21.6 um along each of its
+  straps. Sign-off takes the feed points at x = 2.43 + 21.6 k um for VDD
+  (14 a strap) and x = 13.23 + 21.6 k um for VSS (13 a strap), the sources in
+  ``signoff/fde.toml``.
+- Fed at those points, the slice's own static drop is 7.1 mV (1.0%) on each
+  rail at 128 mW, at the typical corner's 0.7 V. The drop of the chip's grid
+  up to the feed points adds to it, so the chip keeps its own share within
+  the rest of the 2% limit.
+- The SRAMs' supplies are M4 bars inside the block, joined to its grid. They
+  need no connection from the chip.
+
+Clocks and resets
+-----------------
+
+- ``clk`` and ``pclk`` are asynchronous, and each reset can be asserted alone.
+  After ``rst_n`` the coefficient set is gone: the estimator must load it
+  again, from beat 0, before the slice accepts spectra. Pairs in flight are
+  lost and must be resent.
+- ``preset_n`` leaves the datapath running. Status reads return zero until
+  the next snapshot arrives, at most 150 ns after the release.
+- In functional mode both resets are asserted asynchronously and released
+  through a synchronizer in their own domain, so the chip has no setup or
+  hold to meet at ``rst_n`` and ``preset_n``. In shift mode ``test_mode``
+  takes them straight into the logic, and they count against the 4 ns shift
+  budget like the other inputs.
+
+Each clock has its own tree from its pin. The port budgets count from the
+mean clock arrival at the slice's registers, so the chip's registers at the
+other end of a port must be clocked at that time, which is later than the
+slice's clock pin by the insertion delay below. The timing models carry the
+insertion delay as their clock tree paths (base revision, ideal slew at the
+pin). The mean arrival is sign-off's, with a BUFx4 driving the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - insertion SS
+     - insertion FF
+     - mean arrival SS, FF
+     - max transition at the pin
+     - pin capacitance
+   * - ``clk``
+     - 888.8 ps
+     - 225 to 306 ps
+     - 136 to 182 ps
+     - 270 ps, 158 ps
+     - 74 ps
+     - 14.4 fF
+   * - ``pclk``
+     - 5 ns
+     - 124 to 134 ps
+     - 83 to 89 ps
+     - 153 ps, 96 ps
+     - 86 ps
+     - 10.4 fF
 
 Estimator and spine
 -------------------
@@ -37,14 +310,150 @@ Estimator and spine
   last symbol of a pair leaves within 4,600 cycles of the pair's last bin,
   which the demapper and decoder schedule may assume.
 
-Resets and clocks
------------------
+Scan
+----
 
-- ``clk`` and ``pclk`` are asynchronous, and each reset can be asserted alone.
-  After ``rst_n`` the coefficient set is gone: the estimator must load it
-  again, from beat 0, before the slice accepts spectra. Pairs in flight are
-  lost and must be resent.
-- ``preset_n`` leaves the datapath running. Status reads return zero until
-  the next snapshot arrives, at most 150 ns after the release.
-- In scan shift both clocks run at 100 MHz with ``scan_en`` and
-  ``test_mode`` at 1. Chains 0 to 14 are in ``clk`` and chain 15 in ``pclk``.
+Scan is full, with 16 chains of the kit's SDFH flops, which have only an
+inverted output. In shift mode both clocks run at 100 MHz with ``scan_en``
+and ``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers, so
+the tester drives ``rst_n`` and ``preset_n`` straight into the logic. In
+functional mode both must be held at 0. Each chain starts at ``scan_in[i]``
+and ends at ``scan_out[i]``. The lengths below are those of the base
+revision. ``make scan-shift`` traces and shifts the chains of any layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
+     - ``clk``
+     - 785 each
+     - inverted
+   * - 3, 7, 11, 14
+     - ``clk``
+     - 786 each
+     - not inverted
+   * - 15
+     - ``pclk``
+     - 361
+     - inverted
+
+Timing models
+-------------
+
+The models hold the functional mode, in which ``scan_en`` and ``test_mode``
+are held at 0, so these two pins have no arcs. Every other input has a setup
+and a hold check against its clock, except the two resets (setup only) and
+the inputs that the block never reads (``apb_prot``, ``apb_strb[3:1]``,
+``apb_wdata[31:1]``, ``apb_addr[1:0]``). Every output has a clock-to-output
+arc, as a table of input slew and load.
+
+- The checks at the inputs include the block's derates (5% on cells and
+  wires, 10% on the SRAMs' own arcs) but no clock uncertainty, which the chip
+  adds.
+- The clock-to-output arcs and the clock tree paths carry no derate. The chip
+  must derate the cell ``fde`` as it derates its own cells (0.95 early, 1.05
+  late) to reproduce the block's own timing.
+- Each output has two arcs from its clock. The one with ``sdf_cond`` holds the
+  early (hold) times, the other the late ones. A tool that keeps only one arc
+  for a pair of pins loses the early times.
+- The setup checks on ``rst_n`` and ``preset_n`` come from the block's own
+  bound on the reset's assertion path and ask nothing of the chip.
+- At 10 fF, clock-to-output is 304 to 558 ps at SS and 173 to 326 ps at FF
+  (base revision, underated, earliest to latest over all outputs).
+
+Constraints
+-----------
+
+The SDC files are the block's own constraints as sign-off reads them, written
+out in plain SDC once the layout is final. Their port delays refer to one
+register clock pin that lies near the mean clock arrival at both corners, so
+they fit only the netlist of the same revision, and port slacks come out
+within about a picosecond of sign-off's, which takes that pin at each corner
+alone. ``set_driving_cell`` names
+the cell without a library, so that each corner takes its own.
+
+With the kit's stock Liberty, OpenSTA passes no clock through the ICG clock
+gates while their ``SE`` pin is held at 1, so in shift mode 19,557 endpoints
+behind the gates go untimed. Sign-off times them on a copy of the Liberty
+without the gate's enable condition, and shift timing at the chip needs the
+same.
+
+Parasitics
+----------
+
+The SPEF is extracted by OpenROAD from the final DEF with the platform's
+``rcx_patterns.rules`` and the via resistances of its ``setRC.tcl``, as
+sign-off extracts it. The router's own extraction read 11% more wire
+capacitance. The rules hold one process corner, so both files hold the same
+extraction, and sign-off times both corners on it. For the base revision
+they hold 94,212 nets and 53.4 pF of wire, the same per net as sign-off's.
+Nets without a load (294 drivers, such as unused SRAM read bits and unread
+APB inputs) have no wire and no entry.
+
+Estimates
+---------
+
+The SRAMs are the kit's fakeram macros, with one typical Liberty view that
+sign-off and the models use at both corners, derated by 10%. Figures that
+rest on it are estimates:
+
+- the minimum period in each model and the sign-off slack of paths into and
+  out of the SRAMs;
+- the power and the static drop, which take the SRAM power given for IR
+  analysis.
+
+The port arcs of the models start or end at registers beside the pins and
+rest on no SRAM view. The fakeram macros have no layout, so their cells in
+``fde.gds`` are empty and the chip must merge the real memories' layouts
+before DRC and LVS. The abstract and the netlist name them as
+``fakeram_256x128``, ``fakeram7_256x256``, ``fakeram7_256x32``,
+``fakeregfile_128x64`` and ``fakeregfile_64x64``.
+
+What was checked
+----------------
+
+``make handoff-check`` runs the checks below on the built views and fails
+when a view is missing or cannot be read. We saw each part fail once, on an
+abstract with a pin stripped of its shape, a fast model copied from the slow
+one, a SPEF without one port's net, an SDC naming a port that does not exist
+and a cut-off GDS. Sign-off itself judges the layout, the netlist and the
+timing, and the README lists what it has not yet passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - checked
+     - not checked
+   * - abstract
+     - reads in OpenROAD, every signal pin has a shape on a routing layer at
+       the south edge, ``VDD`` and ``VSS`` have M8 shapes
+     - antenna data (none is written), spacing of the chip's wires to the
+       pins
+   * - timing models
+     - both read in OpenSTA and link with the abstract, each has every pin of
+       the abstract, and each of the 85 outputs is faster at FF than at SS,
+       early and late
+     - the input checks at each corner. Once, for the base revision, the
+       models with the chip's derate matched flat timing of the netlist with
+       the SPEF within 0.8 ps at all 588 port checks other than the resets
+   * - netlist
+     - links against the kit's Liberty at both corners
+     - equivalence, which sign-off and ``make equivalence`` cover
+   * - SPEF
+     - reads on the netlist at each corner, and annotates every net that has
+       a load
+     - agreement with sign-off's extraction, compared once for the base
+       revision
+   * - SDC
+     - each mode reads on the netlist without a warning at both corners and
+       defines ``clk`` and ``pclk``. Setup and hold are printed, not judged
+     - the shift-mode endpoints behind the clock gates (see above)
+   * - GDS
+     - one top cell ``fde`` with the abstract's outline, a label for every
+       pin, and no empty cell but the fakeram macros
+     - DRC and LVS, which sign-off runs
