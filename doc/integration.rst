@@ -363,7 +363,7 @@ arc, as a table of input slew and load.
 - The setup checks on ``rst_n`` and ``preset_n`` come from the block's own
   bound on the reset's assertion path and ask nothing of the chip.
 - At 10 fF, clock-to-output is 304 to 558 ps at SS and 173 to 326 ps at FF
-  (base revision, underated, earliest to latest over all outputs).
+  (base revision, not derated, earliest to latest over all outputs).
 
 Constraints
 -----------
@@ -373,8 +373,8 @@ out in plain SDC once the layout is final. Their port delays refer to one
 register clock pin that lies near the mean clock arrival at both corners, so
 they fit only the netlist of the same revision, and port slacks come out
 within about a picosecond of sign-off's, which takes that pin at each corner
-alone. ``set_driving_cell`` names
-the cell without a library, so that each corner takes its own.
+alone. ``set_driving_cell`` names the cell without a library, so that each
+corner takes its own.
 
 With the kit's stock Liberty, OpenSTA passes no clock through the ICG clock
 gates while their ``SE`` pin is held at 1, so in shift mode 19,557 endpoints
@@ -409,7 +409,7 @@ rest on it are estimates:
 The port arcs of the models start or end at registers beside the pins and
 rest on no SRAM view. The fakeram macros have no layout, so their cells in
 ``fde.gds`` are empty and the chip must merge the real memories' layouts
-before DRC and LVS. The abstract and the netlist name them as
+before DRC and LVS. The netlist and the GDS name them as
 ``fakeram_256x128``, ``fakeram7_256x256``, ``fakeram7_256x32``,
 ``fakeregfile_128x64`` and ``fakeregfile_64x64``.
 
@@ -443,7 +443,7 @@ timing, and the README lists what it has not yet passed.
        the SPEF within 0.8 ps at all 588 port checks other than the resets
    * - netlist
      - links against the kit's Liberty at both corners
-     - equivalence, which sign-off and ``make equivalence`` cover
+     - equivalence, which sign-off covers
    * - SPEF
      - reads on the netlist at each corner, and annotates every net that has
        a load
