@@ -49,10 +49,10 @@ Pins
 
 All 339 signal pins stand on the south (long) edge, in the spine's order
 west to east, bits ascending west to east, I before Q. Each is a 0.024 x
-0.6 um shape on M5 at the die edge, on average 0.835 um from the next. The table gives
-the centre of the first and last pin of each group. Budgets are those the
-block was closed against, counted from the mean clock arrival at its
-registers, with a BUFx4 driver and 10 fF of load at each port.
+0.6 um shape on M5 at the die edge, on average 0.835 um from the next. The
+table gives the centre of the first and last pin of each group. Budgets are
+those the block was closed against, counted from the mean clock arrival at
+its registers, with a BUFx4 driver and 10 fF of load at each port.
 
 .. list-table::
    :header-rows: 1
