@@ -297,9 +297,9 @@ Estimator and spine
   once per packet over the coefficient port (1,024 beats), with the stronger
   stream, the two modulations and the number of pairs this slice equalizes
   with them in bin 0. The estimator must give each slice its own pair count.
-- A packet boundary costs a slice 3,500 to 4,100 cycles, against 570 spare
+- A packet boundary costs a slice 2,226 to 2,690 cycles, against 570 spare
   cycles a pair at the spine's rate of 1.76 Gsym/s. Eight slices keep up
-  only with packets of at least eight pairs a slice (64 block pairs). Shorter
+  only with packets of at least five pairs a slice (40 block pairs). Shorter
   packets are equalized correctly, but the spine must then hold spectra back.
 - Spectra must be scaled as the arithmetic note states (Y = a (H S + n) with
   a = 0.177). A spectrum that is much louder saturates the inverse
@@ -307,8 +307,11 @@ Estimator and spine
   gain ahead of the slice when it rises.
 - Soft symbols leave without back-pressure: 512 of the weaker stream, then,
   after other jobs, 512 of the stronger stream, for each pair in order. The
-  last symbol of a pair leaves within 4,600 cycles of the pair's last bin,
-  which the demapper and decoder schedule may assume.
+  last symbol of a pair leaves within 4,600 cycles of the first cycle in
+  which the pair's last bin is offered (4,460 at most in the model's search,
+  4,164 at full load), which the demapper and decoder schedule may assume. The
+  slice holds a last bin only for pacing, when it comes sooner than 2,048
+  cycles after the previous one; such a pair counts from its acceptance.
 
 Scan
 ----
