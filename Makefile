@@ -24,7 +24,7 @@ ci:
 	test $$failed -eq 0
 
 model-test:
-	python3 -m pytest -q model/test_model.py
+	python3 -m pytest -q model/test_model.py model/test_schedule.py
 
 front-end:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/front-end
@@ -34,6 +34,7 @@ synth: $(BUILD)/synth.v
 place: $(BUILD)/placed.def
 
 include tools/flow.mk
+include handoff/handoff.mk
 
 # ROUTING AND HAND-OFF
 route: $(FLOW_RESULTS)/5_route.odb
@@ -98,16 +99,22 @@ final-picture: $(FINAL_DEF)
 CELL_SLVT_MAX_PCT ?= 35
 CELL_HOLD_MAX_PCT ?= 10
 CELL_UTILIZATION_PCT ?= 54
-# Placement, the tree and repair add buffers to the cells that sized the outline.
-CELL_UTILIZATION_BAND_PCT ?= 4
+# The requirement gives 54% to the whole percent. The outline is frozen, and the netlist grew
+# after the freeze by the sequencer change (0.4 points); the outline itself is held exactly to
+# the frozen row count.
+CELL_UTILIZATION_TOLERANCE_PCT ?= 0.5
 CELL_ASPECT ?= 2
 # Hold repair names its buffers hold1, hold2 and so on.
 CELL_HOLD_PATTERN ?= ^hold[0-9]+$$
+CELL_NETLIST ?= $(BUILD)/synth.v
+CELL_VARIABLES = SLVT_MAX_PCT HOLD_MAX_PCT UTILIZATION_PCT UTILIZATION_TOLERANCE_PCT ASPECT HOLD_PATTERN NETLIST
 
 cell-report:
-	@test -f $(CHECKED_DEF) || { echo "cell-report: $(CHECKED_DEF) is missing"; exit 1; }
+	@for file in $(CHECKED_DEF) $(CELL_NETLIST); do test -f $$file || { echo "cell-report: $$file is missing"; exit 1; }; done
 	set -o pipefail; CELL_DEF=$(CHECKED_DEF) CELL_LEFS="$(LEFS)" \
-	$(foreach name,SLVT_MAX_PCT HOLD_MAX_PCT UTILIZATION_PCT UTILIZATION_BAND_PCT ASPECT HOLD_PATTERN,CELL_$(name)='$(CELL_$(name))') \
+	CELL_SCAN_SWAP=$(call flow_variable,POST_FLOORPLAN_TCL) CELL_CORE_MARGIN=$(call flow_variable,FDE_CORE_MARGIN) \
+	CELL_CORE_ROWS=$(call flow_variable,FDE_CORE_ROWS) \
+	$(foreach name,$(CELL_VARIABLES),CELL_$(name)='$(CELL_$(name))') \
 	openroad -exit -no_init scripts/cell_report.tcl | grep -E '^(FIGURE|MISS|FAIL|Cell report|Error)'
 
 # Skew is held to 5% of the period, since the timing budget leaves no margin of its own for it.

@@ -16,7 +16,12 @@ The bit-exact arithmetic is in :doc:`arithmetic`, and everything seen at the
 ports and registers in :doc:`interface`. This note covers the architecture,
 the schedule, clocking, the floorplan and the budgets.
 
-The RTL is frozen at commit 16b27e8. After the freeze an RTL change needs a
+The RTL was frozen at commit 16b27e8, and the outline was derived from that
+netlist. A review of the sequencer (design review, S1) then gave a reason to
+replace its booking rule (commit 9418fe4), and the first placement of that
+netlist gave a reason to register two of its control paths (commit dadaffc,
+placed setup slack from -247 ps to -17 ps). The RTL is frozen again at
+dadaffc, with the outline unchanged. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
 Throughput
@@ -192,54 +197,78 @@ runs the two remodulation jobs, each a fixed offset (LEAD) ahead of its
 cancellation job. D is the time from the start of a job on the inverse
 transform to the earliest start of the job that cancels its decisions: the
 inverse transform's latency, the slicer, the eight cycles that fill a decision
-word, the store's write and read, the remodulator and LEAD, about 1,125 cycles.
-D is more than two jobs and less than three, so a cancellation job starts three
-jobs after the job it depends on.
+word, the store's write and read, the remodulator and LEAD.
+In the RTL, LEAD is 540 cycles and D is 1,095. Soft symbols must leave in
+pair order, so the cancellation jobs run C1(0), C2(0), C1(1), C2(1) and so on,
+while P0S and P0W of a later pair may run before an earlier pair's C2.
 
-The inverse transform works on a fixed grid of 512-cycle slots, and every job
-fills one slot. A pair is booked when its last beat is accepted at cycle t:
+The sequencer keeps one plan of the inverse transform, in start order, and
+places each job at its end. It never holds a beat to fit its plan:
+``spec_ready`` is held only for reset, a packet boundary, a full buffer ring
+(these at a pair's first beat) and pacing (at its last beat), so a pair's
+latency counts from the first offer of its last bin, or from the edge that
+pacing allows.
 
-- P0S(n) takes the first slot s that starts 48 or more cycles after t,
-  C1(n) the slot s+3 and C2(n) the slot s+6, and P0W(n) the first free one of
-  s+1 and s+2.
-- The last beat is accepted only in a cycle for which these slots are free and
-  s starts no more than 148 cycles after t. ``spec_ready`` is held low for a
-  pair's last beat until then. This acceptance window bounds the wait for P0S
-  whatever the arrival pattern, and any lag stays upstream, where it costs no
-  latency.
-- ``spec_ready`` also paces the input so that a pair's last bin is accepted no
-  sooner than 2,048 cycles after the previous pair's last bin. A burst is
-  therefore back-pressured instead of queued.
+- Pass-0 jobs go as early as possible. The next pass-0 job is P0S of the
+  oldest pair whose last beat is in, else P0W of the oldest pair whose P0S is
+  placed. It is decided 32 cycles before it starts, at the end of the plan
+  or, while the transform idles, at once.
+- Cancellation jobs go by deadline. The next cancellation job is committed
+  LEAD cycles before it starts, which is when its forward job starts. It is
+  offered the slot at the end of the plan once its decisions are written (D
+  after the start of the job it depends on), or, once the transform idles
+  and no pass-0 job took that slot, any later cycle.
+- A cancellation job is put off while a pass-0 job is ready, or while the P0S
+  of a pair whose first beat is in would overlap it, as long as its latest
+  start still follows that pass-0 job with 40 cycles to spare. The latest
+  start of C2(n) is 3,441 cycles (4,600 less 1,059 to the last symbol and a
+  margin of 100) after the edge from which pair n's latency counts, and that
+  of C1(n) is D earlier.
+- A pass-0 job is not decided where it would push the next cancellation job
+  past its latest start.
+- ``spec_ready`` paces the input so that a pair's last beat is accepted no
+  sooner than 2,048 cycles after the previous pair's last beat. A burst is
+  therefore back-pressured instead of queued, and its latency counts from
+  acceptance.
 
-At full load the slots fall into the frame P0S(n), P0W(n), C2(n-1), C1(n), and
-a later pair's slots never fall before an earlier pair's C2, so soft symbols
-leave in pair order.
+Because LEAD less the 32-cycle pass-0 lead is shorter than a job, no pass-0
+job fits ahead of a committed cancellation job, and the plan has a single end.
+At most two jobs are placed and not yet started: a pass-0 job and the
+cancellation job after it, or two cancellation jobs back to back.
 
-Latency from a pair's last bin:
+At full load the rule settles into the frame P0S(n), P0W(n), C2(n-1), C1(n).
+Between 2,149 and 2,982 cycles a pair it reaches P0S(n), C2(n-1), P0W(n),
+C1(n) with idle cycles, and at longer spacings C1 and C2 each D after the job
+before.
+
+Latency from a pair's last bin at full load:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cycles
-   * - acceptance to the P0S slot
-     - 48 to 148
-   * - P0S start to C1 start
+   * - last beat to P0S start
+     - 34
+   * - P0S start to C1 start (P0W and C2 of the pair before between)
      - 1,536
-   * - C1 start to C2 start
+   * - C1 start to C2 start (P0S and P0W of the next pair between)
      - 1,536
-   * - C2 through the inverse transform, slicer and output register
-     - 1,065
+   * - C2 start through the inverse transform, slicer and output register
+     - 1,059
    * - total
-     - 4,185 to 4,285 of 4,600
+     - 4,165 of 4,600
 
-A first rule without the slot grid, which booked each job work-conserving
-48 cycles before the job in front of it, missed the limit: the model's
-job-level search (``model/schedule.py``) found 4,800 cycles for a single late
-pair, because a pair that completed while a cancellation job was booked ahead
-waited behind it, and at full load that lag never recovered. The search of the
-slot-grid rule over pair spacings from 2,048 to 6,000 cycles, single late
-pairs, random sequences and packet boundaries is recorded in runs/.
+The model's job-level search (``model/schedule.py``) of this rule over
+periodic sources from 2,048 to 5,000 cycles a pair at 128 phases, an idle
+slice at every phase, late pairs and random delay at the spine's rate,
+bursts, random sequences and packet boundaries gave a worst latency of 4,460
+cycles, and no beat held except by pacing, a boundary or a full ring
+(runs/schedule_deadline.rst). Two earlier rules failed. A work-conserving
+rule that booked each job 48 cycles ahead reached 4,800 cycles for a single
+late pair. A grid of 512-cycle slots met the limit only from acceptance,
+because it held a last beat up to 411 cycles to fit the grid (5,202 cycles
+from the offer in the same search).
 
 Packet boundaries
 ~~~~~~~~~~~~~~~~~
@@ -253,11 +282,11 @@ accepted and has read its coefficients for the last time (its C2 has read bin
 own packet, whatever the order in which the estimator offers loads and
 spectra.
 
-A boundary costs 3,500 to 4,100 cycles of a slice's time (the last pair's C2
-slot, the load of 1,024 beats, the next pair's bins and its wait for a
-window), against 570 spare cycles a pair at the spine's rate. Eight slices
-therefore keep up only with packets of at least eight pairs a slice (64 block
-pairs); the integration notes state that minimum.
+A boundary costs 2,226 to 2,690 cycles of a slice's time (the last pair's C2,
+the load of 1,024 beats and the next pair's bins), against 570 spare cycles a
+pair at the spine's rate. Eight slices therefore keep up only with packets of
+at least five pairs a slice (40 block pairs); the integration notes state that
+minimum.
 
 Clocks, resets and modes
 ------------------------
@@ -356,18 +385,64 @@ with ``scan_en`` free so that the shift paths into the scan inputs are padded
 too, and hold once more under the shift constraints, in which ``scan_in[15]``
 belongs to ``pclk`` and the reset inputs keep their removal checks.
 
+Planned size
+------------
+
+The size target is the requirements' estimate of about 50,000 standard cells.
+The first synthesis counted 58,385 cells, and the frozen netlist has 58,712
+(12,144 of them registers), so the planned size is now about 59,000 cells. A
+second synthesis that kept the modules apart gave the counts by unit (run
+record First placement of the full RTL, section Synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - forward and inverse transforms
+     - about 21,000 each
+   * - multiply array
+     - 5,800
+   * - registers and crossings
+     - 2,300
+   * - slicer
+     - 2,200
+   * - coefficient store
+     - 2,100
+   * - top level
+     - 1,750
+   * - pass sequencer
+     - 1,100
+   * - spectrum buffer
+     - 1,000
+   * - decision store
+     - 580
+   * - remodulator
+     - 230
+
+The excess lies in the two radix-2^2 transforms, which take about 42,000
+cells. Their short delay lines (32 samples and less, kept in flops) hold
+1,824 flops in each transform, 3,648 in all, which is nearly a third of the
+slice's flops. No logic was added or removed to move the count.
+
+The sign-off limit of 100,000 cells is a ceiling, set at twice the
+requirements' estimate because synthesis settings alone move the count by
+about half. It is not a planned size.
+
 Floorplan
 ---------
 
 The block is a 2:1 rectangle, long side south, at 54% utilization of the
 core, with signal routing on M2 to M7. ``flow/outline.tcl`` derives the
-outline from the synthesized netlist: the standard cells at the size of their
-scan twins, plus the macros, plus the taps, fill 54% of the core, and the die
-(core plus a 1.35 um margin on each side) is twice as wide as it is high. The
-frozen netlist (58,712 cells) gives 9,191 um2 of cells and 12,000 um2 of
-macros, so a core of 282.96 x 140.13 um and a die of 285.66 x 142.83 um, a
-little smaller than the plan's 300 x 150 um because the cells came out smaller
-than its estimate. The outline is frozen with the RTL.
+outline from the synthesized netlist. The standard cells at the size of their
+scan twins, the macros and an estimate of the taps (one at each end of a row
+and one every 25 um) fill 54% of the core. The core height is rounded up to
+whole rows of 0.27 um, and the die (the core plus a 1.35 um margin on each
+side) is twice as wide as it is high. The frozen netlist gives 9,191 um2 of
+cells at scan size and 12,000 um2 of macros, so a core of 282.96 x 140.13 um
+and a die of 285.66 x 142.83 um (40,801 um2). This is a little smaller than
+the plan's 300 x 150 um, because the cells' area came out below its estimate
+although their count came out above it. The outline is frozen with the RTL.
 
 - All 13 macros stand along the north edge, so the south band stays open for
   logic and pins. Macro pins are on one vertical edge, so macros are placed in
@@ -390,6 +465,26 @@ than its estimate. The outline is frozen with the RTL.
   sit at their pins.
 
 Macro area is 12,000 um2 (3 x 1,404, 2 x 2,793, 2 x 281, 4 x 234 and 2 x 351).
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the floorplan's: the frozen netlist's cells at their scan size
+(each flop counted as the scan flop it becomes), the taps and the macros, over
+the core area. That is the figure that sized the outline. The netlist of the
+first freeze gave 53.83% on the outline (the core height rounded up to whole
+rows, and 5,239 taps placed against an estimate of 6,912, since the macros
+cover part of the rows). The outline was then frozen at 519 rows, and the
+sequencer change after the freeze added about 140 um2 of cells at scan size,
+so the netlist of the second freeze gives 54.24% on the same outline. The
+cell report holds the figure to 54% at the requirement's precision (within
+0.5 points) and the core to exactly 519 rows, so that any other outline fails
+(one row fewer gives 54.62%).
+
+Placement repair, the clock tree and hold repair add cells to the layout, so
+its own utilization (every instance but fill and decaps over the core) is
+higher: 57.6% after placement and 58.7% on the last routed layout. That
+growth is reported beside the floorplan figure and is not a miss.
 
 Power grid
 ~~~~~~~~~~
