@@ -138,7 +138,8 @@ bin order 0 to 511. The block places no other rule on the source: it may drop
 - the pair count of the current packet has been accepted in full;
 - all three spectrum buffers hold pairs that are still needed;
 - pacing: the last beat of a pair is never accepted earlier than 2,048 cycles
-  after the last beat of the previous pair.
+  after the last beat of the previous pair. ``rst_n`` ends pacing, so the
+  first pair after a reset is not paced.
 
 The first of these reasons can hold at any beat. The next three hold a pair's
 first beat only, and pacing holds its last beat only. Between the first beat
