@@ -7,7 +7,8 @@ the specification, and the test or run that covers it. R1 to R10 come from the
 first review of the plan, N1 and N2 from a second one, and N3 from the
 model's job-level search of the sequencer. S1 and S2 come from a review of the
 slot-grid sequencer against the requirements and the specification, and D1
-onwards from the review of the deadline rule that replaced it.
+to D5 from a review of the deadline rule that replaced it, against the
+requirements and the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +150,47 @@ onwards from the review of the deadline rule that replaced it.
        pair order; the model's defaults are the RTL's depths (1,059 cycles
        to the edge that samples the last symbol).
      - reading of the specification against the RTL and the model
+   * - D1
+     - The rule's text read two ways. Read as "a cancellation job is
+       committed only once the transform idles", it starts LEAD cycles
+       late: at 2,998 cycles a pair each pair took 3,171 cycles and the
+       latency reached 4,762 at pair 7, and a held last beat could leave a
+       P0S refused for ever behind its own C1's deadline. The same reading
+       let a packet's last P0W run after its C2, when ``coef_ready`` had
+       already let a load overwrite the store.
+     - serious
+     - The specification gives the start as a formula, s = max(E, R),
+       committed at s - LEAD while the transform is still busy, which is
+       what the RTL and the model do; a cancellation job is a candidate only
+       once the job it depends on is placed, so a P0S is never refused for
+       its own C1; ``coef_ready`` waits for every buffer to be free, so for
+       both P0W and C2.
+     - ``model/schedule.py`` (the coefficient-store check now counts P0W);
+       bench runs ``packets`` and ``periodic``
+   * - D2
+     - The frames that the specification gave did not follow from the rule:
+       at 2,200 cycles a pair the rule keeps the full-load frame (4,317
+       cycles), and a source that spreads its beats makes a cancellation job
+       wait for a P0S predicted too early (up to 4,455 cycles).
+     - minor
+     - Frame text corrected, and the prediction of an arriving P0S stated.
+     - reading of the specification against the model's search
+   * - D3
+     - The single-port decision store's write and the forward job's read can
+       meet on one bank, and the specification did not say which goes first.
+     - minor
+     - Stated: the read goes first and the write waits one cycle in a
+       holding register (as the RTL does).
+     - the decision store's frame check, active in every bench run
+   * - D4
+     - The interface did not say whether pacing counts from a pair that
+       ``rst_n`` dropped.
+     - minor
+     - ``rst_n`` ends pacing.
+     - bench run ``reset_clk``
+   * - D5
+     - D = 1,095 could not be added up from the specification.
+     - minor
+     - Per-stage table of D and LEAD in the specification.
+     - reading of the specification against ``rtl/fde_pkg.sv``
+

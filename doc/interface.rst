@@ -160,8 +160,8 @@ modulations, pair count).
 
 ``coef_ready`` is high while a load can be taken: when no complete set is
 present, or when every pair of the current packet's count has been accepted
-and has read its coefficients for the last time (its C2 job has read bin
-511). It falls after the edge that transfers the 1,024th beat. The set is then
+and has read its coefficients for the last time (its P0W and C2 jobs have
+both read bin 511, in either order). It falls after the edge that transfers the 1,024th beat. The set is then
 complete, and the next packet's pairs are accepted. A load that is cut by
 ``rst_n`` is discarded, and the source starts again at beat 0 once
 ``coef_ready`` is high.

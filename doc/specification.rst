@@ -198,7 +198,45 @@ cancellation job. D is the time from the start of a job on the inverse
 transform to the earliest start of the job that cancels its decisions: the
 inverse transform's latency, the slicer, the eight cycles that fill a decision
 word, the store's write and read, the remodulator and LEAD.
-In the RTL, LEAD is 540 cycles and D is 1,095. Soft symbols must leave in
+In the RTL, LEAD is 540 cycles and D is 1,095:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of D
+     - cycles
+   * - job start to the multiplier operands (bin read)
+     - 4
+   * - multiply array
+     - 3
+   * - inverse transform, first sample in to first sample out
+     - 538
+   * - slicer to the decision store's write port
+     - 4
+   * - the other seven decisions of the first word
+     - 7
+   * - write into the macro
+     - 1
+   * - less the forward job's start to its first decision read
+     - -2
+   * - READY, job start to the earliest forward job that reads its decisions
+     - 555
+   * - LEAD: remodulator 5, forward transform 538, operand register 1, less
+       the bin read 4
+     - 540
+   * - D
+     - 1,095
+
+The decision store's macros have one port. The slicer writes a word every
+eight cycles and the forward job reads one every eight cycles, at a phase set
+by the two jobs' starts. Where they meet on one bank the read goes first, and
+the write waits one cycle in a holding register. The next write is seven
+cycles behind, and a read of the word being held comes eight cycles later, so
+one entry is enough. At the least spacing D the first word is written before
+the forward job reads it, which the decision store's frame check asserts in
+every bench run.
+
+Soft symbols must leave in
 pair order, so the cancellation jobs run C1(0), C2(0), C1(1), C2(1) and so on,
 while P0S and P0W of a later pair may run before an earlier pair's C2.
 
@@ -213,19 +251,22 @@ pacing allows.
   oldest pair whose last beat is in, else P0W of the oldest pair whose P0S is
   placed. It is decided 32 cycles before it starts, at the end of the plan
   or, while the transform idles, at once.
-- Cancellation jobs go by deadline. The next cancellation job is committed
-  LEAD cycles before it starts, which is when its forward job starts. It is
-  offered the slot at the end of the plan once its decisions are written (D
-  after the start of the job it depends on), or, once the transform idles
-  and no pass-0 job took that slot, any later cycle.
+- Cancellation jobs go by deadline. The next cancellation job is a candidate
+  once the job whose decisions it uses is placed (P0S for C1, C1 for C2).
+  With E the end of the plan and R the start of that job plus D, its start
+  is s = max(E, R), and it is committed at s - LEAD, which is when its forward
+  job starts, also while the transform is still busy. If it is put off at
+  that cycle and no pass-0 job takes the slot at E by E - 32, the transform
+  idles, and from then on s = max(R, now + LEAD).
 - A cancellation job is put off while a pass-0 job is ready, or while the P0S
   of a pair whose first beat is in would overlap it, as long as its latest
   start still follows that pass-0 job with 40 cycles to spare. The latest
   start of C2(n) is 3,441 cycles (4,600 less 1,059 to the last symbol and a
   margin of 100) after the edge from which pair n's latency counts, and that
   of C1(n) is D earlier.
-- A pass-0 job is not decided where it would push the next cancellation job
-  past its latest start.
+- A pass-0 job is not decided where it would push the next candidate
+  cancellation job past its latest start. A P0S is therefore never refused
+  for its own C1, which is no candidate before the P0S is placed.
 - ``spec_ready`` paces the input so that a pair's last beat is accepted no
   sooner than 2,048 cycles after the previous pair's last beat. A burst is
   therefore back-pressured instead of queued, and its latency counts from
@@ -236,10 +277,16 @@ job fits ahead of a committed cancellation job, and the plan has a single end.
 At most two jobs are placed and not yet started: a pass-0 job and the
 cancellation job after it, or two cancellation jobs back to back.
 
+The prediction of an arriving P0S takes the pair's remaining beats at one a
+cycle, and not before pacing allows the last one. A source that spreads its
+beats therefore makes a cancellation job wait longer than needed, which the
+latest start bounds.
+
 At full load the rule settles into the frame P0S(n), P0W(n), C2(n-1), C1(n).
-Between 2,149 and 2,982 cycles a pair it reaches P0S(n), C2(n-1), P0W(n),
-C1(n) with idle cycles, and at longer spacings C1 and C2 each D after the job
-before.
+With beats on consecutive cycles it keeps that frame up to about 2,340 cycles
+a pair (4,317 cycles of latency at 2,200), moves to P0S(n), C2(n-1), P0W(n),
+C1(n) with idle cycles above that, and at long spacings runs C1 and C2 each D
+after the job before (3,283 cycles).
 
 Latency from a pair's last bin at full load:
 
@@ -277,8 +324,8 @@ A packet is marked by its coefficient load, and its pair count (bin 0, bits
 251:244) says how many of the following pairs use it. After a load the slice
 accepts exactly that many pairs and then no further pair until the next load
 completes. ``coef_ready`` rises once every pair of the count has been
-accepted and has read its coefficients for the last time (its C2 has read bin
-511). The count keeps a pair that waits upstream with the coefficients of its
+accepted and has read its coefficients for the last time (its P0W and C2 have
+both read bin 511). The count keeps a pair that waits upstream with the coefficients of its
 own packet, whatever the order in which the estimator offers loads and
 spectra.
 

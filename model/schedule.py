@@ -356,7 +356,7 @@ class DeadlineSequencer:
         packet = self.packet_of[n]
         if self.load_done[packet] is None:
             members = [m for m in range(n) if self.packet_of[m] == packet - 1]
-            reads = [self.start["C2"][m] for m in members]
+            reads = [self.start[kind][m] for m in members for kind in ("P0W", "C2")]
             if None in reads:
                 return None
             rise = max(self.accept[n - 1] + 1, max(reads) + JOB)

@@ -165,14 +165,9 @@ module fde_seq
                                           : (spec_transfer ? ready_after_beat : ready_hold);
 
   // COEFFICIENT READY
-  always_comb begin
-    all_read = 1'b1;
-    for (int i = 0; i < 3; i++) begin
-      if (busy[i] && !c2_read[i]) begin
-        all_read = 1'b0;
-      end
-    end
-  end
+  // P0W may run after its pair's C2, so the store is free for a load only once every buffer is,
+  // which is when both jobs have read it.
+  assign all_read = (busy == 3'b000);
 
   assign coef_ready_next = ~load_finishing
                            & (~set_valid | ((pairs_left == 9'd0) & (beat_count == 9'd0) & all_read));
