@@ -40,20 +40,89 @@ proc leaf_drivers {block root} {
   return $drivers
 }
 
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}
+
+proc late_slew {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# Every net of the clock network, from the clock ports through buffers, inverters and clock gates.
+proc clock_nets {block} {
+  set nets {}
+  foreach clock [get_clocks *] {
+    foreach port [get_property $clock sources] {
+      lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+    }
+  }
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $found [$net getId]]} continue
+    dict set found [$net getId] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      set output [output_pin $inst]
+      if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+  dict values $found
+}
+
+proc add_clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc add_buffer {block master name input output x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [input_pin $buffer] connect $input
+  [output_pin $buffer] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc macro_latency {inst_name pins} {
+  tcl::mathfunc::max {*}[lmap pin_name $pins { get_property [get_pins $inst_name/$pin_name] arrival_max_rise }]
+}
+
 # SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside the pin, a sibling of the nearest leaf
-# buffer of its clock's tree: same cell, same input net, so the SRAM is clocked with the
-# registers around it.
-set hung 0
+# The macros hang from the north edge, so the nearest leaf buffer of the tree stands far from
+# their clock pins. Each macro gets a feed buffer of its own beside the branch buffer over that
+# leaf, on the branch buffer's input net, and each clock pin a buffer beside it. The wire up the
+# channel is a net of its own with light loads, no net of the tree reaches the macro, and the
+# macro is as many stages from the root as the leaf's registers.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# The clock pins of one macro that came off one net share a feed.
+set macros {}
 foreach entry $::fde_sram_clocks {
   lassign $entry inst_name pin_name net_name
+  dict lappend macros [list $inst_name $net_name] $pin_name
+}
+set feeds {}
+set hung 0
+foreach key [dict keys $macros] {
+  lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set root [$block findNet $net_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set leaves [leaf_drivers $block $root]
+  set pins [dict get $macros $key]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+  set leaves [leaf_drivers $block [$block findNet $net_name]]
   if {![llength $leaves]} {
-    $iterm connect $root
+    foreach pin_name $pins { [$inst findITerm $pin_name] connect [$block findNet $net_name] }
     continue
   }
   set nearest ""
@@ -66,32 +135,145 @@ foreach entry $::fde_sram_clocks {
       set best $distance
     }
   }
-  foreach input [$nearest getITerms] {
-    if {[$input isInputSignal]} { set source_net [$input getNet] }
-  }
-  set master [$nearest getMaster]
-  set buffer [odb::dbInst_create $block $master "clkbuf_sram_$hung"]
-  set net [odb::dbNet_create $block "clknet_sram_$hung"]
-  $net setSigType CLOCK
-  foreach buffer_pin [$buffer getITerms] {
-    if {[$buffer_pin isInputSignal]} { $buffer_pin connect $source_net }
-    if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
-  }
-  $iterm connect $net
-  # The pin sits on the macro's edge: the buffer goes just outside it, in the channel.
+
+  # A leaf right under the root or a clock gate has no branch buffer: the feed then starts on
+  # the leaf's own input net, one stage later.
+  set tap $nearest
+  set branch [[[input_pin $nearest] getNet] getFirstOutput]
+  if {$branch ne "NULL" && [is_tree_cell [$branch getInst]]} { set tap [$branch getInst] }
+  lassign [$tap getLocation] x y
+  set index [dict size $feeds]
+  set feed_net [add_clock_net $block "clknet_sram_feed_$index"]
+  add_buffer $block $sram_buffer "clkbuf_sram_feed_$index" [[input_pin $tap] getNet] $feed_net $x $y
+
+  # The pins sit on the macro's edge: their buffers go just outside it, in the channel.
   set box [$inst getBBox]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - [$master getWidth] - round(1.0 * $dbu)}]
-  } else {
-    set x [expr {[$box xMax] + round(1.0 * $dbu)}]
+  set pin_buffers {}
+  foreach pin_name $pins {
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x [expr {[$box xMin] - [$sram_buffer getWidth] - round(1.0 * $dbu)}]
+    } else {
+      set x [expr {[$box xMax] + round(1.0 * $dbu)}]
+    }
+    set y [expr {min($pin_y, [$box yMax] - [$sram_buffer getHeight])}]
+    set pin_net [add_clock_net $block "clknet_sram_$hung"]
+    lappend pin_buffers [add_buffer $block $sram_buffer "clkbuf_sram_$hung" $feed_net $pin_net $x $y]
+    $iterm connect $pin_net
+    incr hung
   }
-  $buffer setLocation $x [expr {min($pin_y, [$box yMax] - [$master getHeight])}]
-  $buffer setPlacementStatus PLACED
-  incr hung
+  dict set feeds $key [list $index $feed_net $pin_buffers {}]
 }
 puts "SRAM clock pins on the register tree: $hung buffered, [expr {[llength $::fde_sram_clocks] - $hung}] direct"
 global_connect
 detailed_placement
+
+# CLOCK NET SLEW
+# The tree builder aims its slew at the register pins alone, and can leave a branch net of ten
+# or more leaf buffers on a BUFx4f. Drivers of nets that exceed 60 ps at some load on the
+# placement estimate are sized up a step at a time, which keeps clock pins 20% under the
+# production limit of 75 ps once the tree is frozen.
+set clock_slew_aim 60.0
+set tree_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set slow_drivers {}
+  foreach net [clock_nets $block] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set step [lsearch $tree_sizes [[[$driver getInst] getMaster] getName]]
+    if {$step < 0 || $step == [llength $tree_sizes] - 1} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [late_slew $iterm] > $clock_slew_aim} {
+        lappend slow_drivers [list [$driver getInst] [lindex $tree_sizes [expr {$step + 1}]]]
+        break
+      }
+    }
+  }
+  if {![llength $slow_drivers]} break
+  foreach entry $slow_drivers {
+    lassign $entry inst master_name
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+  }
+  incr resized [llength $slow_drivers]
+}
+puts "Clock buffers sized up for slew: $resized"
+if {$resized} { detailed_placement }
+
+# SRAM LATENCY
+# Equal stages need not give equal latency, since macros and registers differ in load and wire.
+# The tree plan lets the SRAM clock pins trail the registers by up to 40 ps and never lead them.
+# A macro that comes early gets buffers one at a time ahead of its pin buffers, for as long as
+# each brings it nearer the middle of that window, which leaves room either way for routing.
+set sram_lag 40.0
+estimate_parasitics -placement
+set window_middle {}
+foreach clock [get_clocks *] {
+  set register_latency {}
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+    lappend register_latency [get_property $pin arrival_max_rise]
+  }
+  if {[llength $register_latency]} {
+    set low [tcl::mathfunc::min {*}$register_latency]
+    set high [tcl::mathfunc::max {*}$register_latency]
+    dict set window_middle [get_name $clock] [expr {($low + $high + $sram_lag) / 2.0}]
+  }
+}
+
+# A buffer that leaves its macro no nearer the middle is taken out again.
+set padded 0
+set done {}
+for {set round 0} {$round < 6} {incr round} {
+  set trials {}
+  dict for {key feed} $feeds {
+    if {[dict exists $done $key]} continue
+    lassign $feed index feed_net pin_buffers pads
+    set inst_name [lindex $key 0]
+    set pins [dict get $macros $key]
+    set clock [lindex [get_property [get_pins $inst_name/[lindex $pins 0]] clocks] 0]
+    if {$clock eq "" || ![dict exists $window_middle [get_name $clock]]} continue
+    set target [dict get $window_middle [get_name $clock]]
+    set latency [macro_latency $inst_name $pins]
+    if {$latency >= $target} continue
+    set source_net [[input_pin [lindex $pin_buffers 0]] getNet]
+    set pad_net [add_clock_net $block "clknet_sram_delay_${index}_[llength $pads]"]
+    lassign [[lindex $pin_buffers 0] getLocation] x y
+    lappend pads [add_buffer $block $sram_buffer "clkbuf_sram_delay_${index}_[llength $pads]" $source_net $pad_net $x $y]
+    foreach buffer $pin_buffers {
+      [input_pin $buffer] disconnect
+      [input_pin $buffer] connect $pad_net
+    }
+    dict set feeds $key [list $index $feed_net $pin_buffers $pads]
+    dict set trials $key [list $target [expr {$target - $latency}]]
+  }
+  if {![dict size $trials]} break
+  estimate_parasitics -placement
+  dict for {key trial} $trials {
+    lassign $trial target before
+    lassign [dict get $feeds $key] index feed_net pin_buffers pads
+    if {abs([macro_latency [lindex $key 0] [dict get $macros $key]] - $target) < $before} {
+      incr padded
+      continue
+    }
+    set pad [lindex $pads end]
+    set pad_net [[output_pin $pad] getNet]
+    set source_net [[input_pin $pad] getNet]
+    foreach buffer $pin_buffers {
+      [input_pin $buffer] disconnect
+      [input_pin $buffer] connect $source_net
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    dict set feeds $key [list $index $feed_net $pin_buffers [lrange $pads 0 end-1]]
+    dict set done $key 1
+  }
+  estimate_parasitics -placement
+}
+puts "SRAM clock delay buffers: $padded"
+if {$padded} { detailed_placement }
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which is known only now.
