@@ -48,13 +48,14 @@ LAYOUT_CHECKS = slack,electrical,clocks,placement,macros,grid,routing,antenna,pa
 signoff-layout: final
 	signoff run signoff/fde.toml --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a layout that passes.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
 FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
 
 signoff: final
 	@status=0; \
-	signoff run signoff/fde.toml --out build/signoff/full || status=1; \
+	signoff run signoff/fde.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	echo "== check-floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan || { status=1; echo "signoff: check-floorplan failed"; }; \
 	for check in $(FINAL_CHECKS); do \
