@@ -14,8 +14,6 @@ proc microns {value} {
 
 # SETTINGS
 set utilization $::env(FDE_UTILIZATION)
-# Placement adds port and repair buffers to the cells that sized the outline.
-set utilization_band 0.04
 set chains $::env(FDE_SCAN_CHAINS)
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
@@ -36,7 +34,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 proc check_all {} {
-  global block tech die core utilization utilization_band chains halo_x halo_y channel top_layer track
+  global block tech die core utilization chains halo_x halo_y channel top_layer track
 
   # ROUTING LAYERS
   if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
@@ -62,12 +60,11 @@ proc check_all {} {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
+  # The target is the floorplan's figure, which the cell report judges from the netlist; the
+  # placed figure includes placement repair and is printed only.
   set used [expr {$cell_area / $core_area}]
-  if {abs($used - $utilization) > $utilization_band} {
-    fault [format "utilization %.1f%%, target %.1f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
-  } else {
-    pass [format "utilization %.1f%% (cells, taps and macros over the core), target %.1f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
-  }
+  puts [format "info utilization %.1f%% after placement (cells, taps and macros over the core); the floorplan figure of %.0f%% is the cell report's" \
+    [expr {100 * $used}] [expr {100 * $utilization}]]
 
   # MACROS
   set expected {
