@@ -131,3 +131,5 @@ clock-report:
 	  openroad -exit -no_init scripts/clock_report.tcl > $(CLOCK_WORK)/$(corner).log 2>&1 || failed=1; \
 	  grep -E '^(FIGURE|MISS|FAIL|Clock report|Error)' $(CLOCK_WORK)/$(corner).log;) \
 	test $$failed -eq 0
+
+include eco/eco.mk
