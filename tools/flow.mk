@@ -37,7 +37,25 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_CONFIG)
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/fde/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/fde/$(FLOW_VARIANT)
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/1_synth.odb $(wildcard flow/*.tcl) constraints/func.sdc
+# A stage is redone when the content of its hooks changes, not their dates: each stage depends
+# on a stamp of their checksums, which is rewritten only when a checksum differs.
+stage_stamp = $(BUILD)/stamps/$(1).sha
+define stamp_rule
+$(call stage_stamp,$(1)): $(2)
+	@mkdir -p $$(dir $$@)
+	@sha256sum $$^ > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+PLACE_HOOKS = $(addprefix flow/,outline.tcl scan_replace.tcl macros.tcl channel_taps.tcl pdn.tcl \
+  scan_stitch.tcl pins.tcl test_inputs.tcl place_checks.tcl fastroute.tcl) constraints/func.sdc
+$(eval $(call stamp_rule,place,$(PLACE_HOOKS)))
+$(eval $(call stamp_rule,cts,flow/cts_setup.tcl flow/cts_finish.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp_rule,grt,flow/fastroute.tcl flow/route_gate.tcl))
+$(eval $(call stamp_rule,final,flow/final_rc.tcl flow/final_corners.tcl))
+
+# The stock flow does not see its hooks change, so floorplan and placement results go first.
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/1_synth.odb $(call stage_stamp,place)
+	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(ORFS) $(FLOW_SYNTH_RESULTS) $@
 	@if grep -h -E 'WARNING STA-[0-9]+\] .*(not found|does nothing|no valid objects)' $(FLOW_LOGS)/*.log; then \
 	  echo "A constraint matches nothing"; rm -f $@; exit 1; fi
@@ -86,16 +104,16 @@ FLOW_STAGE = $(ORFS) $(FLOW_SYNTH_RESULTS)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
 	$(FLOW_STAGE) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_finish.tcl constraints/func.sdc constraints/shift.sdc
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stage_stamp,cts)
 	$(FLOW_STAGE) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/fastroute.tcl flow/route_gate.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stage_stamp,grt)
 	$(FLOW_STAGE) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_LOGS)/6_report.log: $(FLOW_RESULTS)/5_route.odb flow/final_rc.tcl flow/final_corners.tcl
+$(FLOW_LOGS)/6_report.log: $(FLOW_RESULTS)/5_route.odb $(call stage_stamp,final)
 	$(FLOW_STAGE) do-finish
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_LOGS)/6_report.log
