@@ -34,7 +34,6 @@ synth: $(BUILD)/synth.v
 place: $(BUILD)/placed.def
 
 include tools/flow.mk
-include handoff/handoff.mk
 
 # ROUTING AND HAND-OFF
 route: $(FLOW_RESULTS)/5_route.odb
@@ -141,3 +140,4 @@ clock-report:
 	test $$failed -eq 0
 
 include eco/eco.mk
+include handoff/handoff.mk

@@ -9,10 +9,10 @@ HANDOFF_GDS_base = $(FINAL_GDS)
 HANDOFF_SDC_func_base = constraints/func.sdc
 HANDOFF_SDC_shift_base = constraints/shift.sdc
 
-HANDOFF_DB_production = build/eco/final.odb
-HANDOFF_DEF_production = build/eco/final.def
-HANDOFF_NETLIST_production = build/eco/final.v
-HANDOFF_GDS_production = build/eco/final.gds
+HANDOFF_DB_production = $(ECO_FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF_production = $(ECO_DEF)
+HANDOFF_NETLIST_production = $(ECO_NETLIST)
+HANDOFF_GDS_production = $(ECO_GDS)
 HANDOFF_SDC_func_production = eco/func.sdc
 HANDOFF_SDC_shift_production = eco/shift.sdc
 
