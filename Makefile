@@ -47,7 +47,8 @@ LAYOUT_CHECKS = slack,electrical,clocks,placement,macros,grid,routing,antenna,pa
 signoff-layout: final
 	signoff run signoff/fde.toml --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a layout that passes.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a layout that passes. The production
+# revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
 FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
@@ -62,6 +63,8 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check CHECKED_DEF=$(FINAL_DEF) CHECKED_NETLIST=$(FINAL_NETLIST) \
 	    X_NETLIST=$(FINAL_NETLIST) CLOCK_PARASITICS=build/signoff/full/parasitics || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
+	echo "== signoff-eco"; \
+	$(MAKE) --no-print-directory signoff-eco || { status=1; echo "signoff: signoff-eco failed"; }; \
 	exit $$status
 
 # CHECKS ON THE PLACED DESIGN

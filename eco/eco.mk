@@ -79,7 +79,7 @@ eco-signoff: eco $(FINAL_DEF)
 # checks, each run even after a failure, as make signoff does for the base.
 signoff-eco: eco $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
-	signoff run signoff/fde_eco.toml --out build/signoff/eco || status=1; \
+	signoff run signoff/fde_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	for check in eco-equivalence eco-checks; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check ECO_PARASITICS=build/signoff/eco/parasitics || { status=1; echo "signoff-eco: $$check failed"; }; \

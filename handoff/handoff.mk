@@ -35,7 +35,7 @@ HANDOFF_LIBS_FF = $(call flow_variable,FAST_LIB_FILES)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/fde,.gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef _func.sdc _shift.sdc)
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-all handoff-views handoff-check
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
@@ -119,3 +119,8 @@ handoff-check:
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "handoff-check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# BOTH REVISIONS
+handoff-all:
+	$(MAKE) --no-print-directory handoff REVISION=base
+	$(MAKE) --no-print-directory handoff REVISION=production
