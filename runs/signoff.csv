@@ -1,19 +1,24 @@
 name,figure,value
-fde,bench_boundary_cost_cycles,3584
-fde,bench_boundary_interval_cycles,5632
+fde,bench_boundary_cost_cycles,2445
+fde,bench_boundary_cost_cycles_2618,2095
+fde,bench_boundary_cost_cycles_3000,1437
+fde,bench_boundary_cost_cycles_5000,0
+fde,bench_boundary_interval_cycles,4493
 fde,bench_cycles_per_pair,2048
-fde,bench_latency_cycles,4278
-fde,bench_window_wait_cycles,332
-fde,cell_area_um2,11158.9
+fde,bench_idle_hold_cycles,0
+fde,bench_last_beat_wait_cycles,0
+fde,bench_latency_cycles,4164
+fde,bench_periodic_hold_cycles,0
+fde,cell_area_um2,11422.7
 fde,core_area_um2,39651.2
 fde,die_area_um2,40800.8
-fde,excepted_endpoints,5250
+fde,excepted_endpoints,1308
 fde,exceptions,16
-fde,hold_slack_ns,0.010227
+fde,hold_slack_ns,0.005529
 fde,max_delays_ns,15.8888
 fde,period_ns,0.8888
-fde,power_mw,128.504
-fde,setup_slack_ns,0.033207
-fde,synth_cells,58372
-fde,timed_endpoints,51382
-fde,wire_length_um,380759
+fde,power_mw,130.841
+fde,setup_slack_ns,0.035384
+fde,synth_cells,60228
+fde,timed_endpoints,52002
+fde,wire_length_um,392114
