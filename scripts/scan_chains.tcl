@@ -2,7 +2,8 @@ foreach lef $::env(SCAN_LEFS) { read_lef $lef }
 read_def $::env(SCAN_DEF)
 set block [ord::get_db_block]
 
-# A buffer or inverter: one input, one output, no state.
+# A buffer or inverter: one input, one output, no state. Repair also uses the kit's clock
+# inverters (CKINVDC) on data nets, so every master with INV in its name inverts.
 proc single_stage {master} {
   if {[$master isSequential] || [$master isBlock]} { return 0 }
   set inputs 0
@@ -28,7 +29,7 @@ proc scan_loads {net inversions} {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list $inst $inversions]
     } elseif {[single_stage [$inst getMaster]]} {
-      set inverts [string match INV* [[$inst getMaster] getName]]
+      set inverts [string match *INV* [[$inst getMaster] getName]]
       set output [[$inst getFirstOutput] getNet]
       if {$output ne "NULL"} { lappend loads {*}[scan_loads $output [expr {$inversions + $inverts}]] }
     }
