@@ -155,3 +155,42 @@ What the ECO has to do
   1.3 ps end above in view.
 - Leave the clock nets to the tree's fix in the base, and list them as open
   for the production revision until then.
+
+Route 8
+-------
+
+The layout of the deadline sequencer with the new SRAM clock tree was timed
+the same way at the start of the ECO stage (``CLASS base`` lines of
+``eco.log``, the router's own extraction, which read hold about 1 ps worse
+than sign-off on route 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup ends failing, WNS
+     - hold ends failing, worst
+     - slew nets over 75 ps (clock, data), pins
+   * - func SS
+     - 0, +27.7 ps
+     - 0, +19.1 ps
+     - 9 (0, 9 other), 28
+   * - func FF
+     - 0, +271.0 ps
+     - 0, +1.6 ps (one port path within 5 ps)
+     - 0
+   * - shift SS
+     - 0, +1,131.8 ps
+     - 0, +19.1 ps
+     - 9 (0, 9 other), 28
+   * - shift FF
+     - 0, +1,559.2 ps
+     - 0, +1.6 ps
+     - 0
+
+No clock pin is over 75 ps any more, so the frozen tree leaves the ECO
+nothing it cannot repair. The nine data nets (worst 78.8 ps) are
+register-to-register nets, none on an SRAM output or a port, and the one
+end near a hold miss is again the scan input path from ``scan_in[5]``, with
+over 300 ps of setup slack. The base closure needed no further setup margin
+on the SRAM-fed and port paths for the production figures.
