@@ -1,4 +1,4 @@
-.PHONY: eco eco-margin eco-signoff signoff-eco eco-checks eco-moved eco-unchanged eco-cells eco-clocks eco-classes
+.PHONY: eco eco-picture eco-margin eco-signoff signoff-eco eco-checks eco-moved eco-unchanged eco-cells eco-clocks eco-classes
 
 # PRODUCTION ECO
 # The production revision is re-closed on the routed base: its database, its final netlist and
@@ -135,3 +135,8 @@ eco-cells:
 eco-clocks:
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_DEF) CLOCK_PARASITICS=$(ECO_PARASITICS) \
 	  CLOCK_WORK=$(ECO_WORK)/clock_report
+
+# PICTURE
+eco-picture: $(ECO_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=runs/layout_production.png IMAGE_LEFS="$(LEFS)" IMAGE_ROUTED=1 \
+	openroad -no_init -no_splash scripts/picture.tcl
