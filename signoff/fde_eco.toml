@@ -1,6 +1,9 @@
 include = "signoff/fde.limits.toml"
 name = "fde_eco"
 design = "design.json"
+# Tool time-outs doubled: this run follows the base's on the same machine, and under that load the
+# rtl check's netlist reader was seen to time out at the single limit.
+patience = 2
 
 # The production revision by default. The margin of the base under the production constraints is
 # read with -D layout=build/fde/final.
