@@ -628,6 +628,40 @@ Port budgets: spectra 356 ps in, coefficients 400 ps in (the estimator sits
 farther down the spine), soft symbols and other outputs 356 ps, APB 2.5 ns
 each way, all counted from the mean clock arrival at the registers.
 
+Revisions
+---------
+
+The slice ships twice. The engineering samples tape out from the base
+layout. The production stepping adopts tighter hold and transition figures
+after engineering-silicon correlation, and its layout is the base's re-closed
+by an ECO (``eco/``) with the clock tree, macros, pins and power grid frozen,
+cells added, resized or given another threshold, and at most 3% of the
+placed cells moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - base
+     - production
+   * - hold uncertainty, checked at SS and FF in both modes
+     - 5 ps
+     - 10 ps
+   * - max transition, clock nets included
+     - 100 ps
+     - 75 ps
+   * - setup at SS (1.125 GHz, 5% OCV, 25 ps uncertainty)
+     - met
+     - met
+   * - port budgets, SLVT share, hold-buffer area, IR drop, signal layers,
+       outline, pins
+     - as above
+     - as above
+
+Because the production revision cannot change the clock tree, the base's tree
+plan aims every clock pin at 75 ps, and the base's hold repair keeps 10 ps of
+margin over its own 5 ps of uncertainty.
+
 Verification
 ------------
 
