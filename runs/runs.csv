@@ -9,5 +9,6 @@ route 6,signoff_full.rst,GDS (not signed off),flow final report,+27.5,0,+24.3,+5
 route 6,signoff_reset_bypass.rst,GDS and whole sign-off,sign-off,+30.1,0,+22.6,+6.3,0,0,58.70,11123,2.2,11.6,32.8,270,1.01 (sign-off)
 route 7,sequencer_rebuild.rst,GDS (not signed off),flow final report,+22.9,0,+25.4,+9.8,0,0,59.20,,,7.6,,,
 route 8,signoff_deadline.rst,GDS and whole sign-off (working build),sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
-route 8 clean checkout,release_1_0.rst,GDS and whole sign-off: SIGNOFF PASS,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
+route 8 clean checkout,release_1_0.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
 ECO round 2 on route 6,eco_production.rst,production ECO and layout sign-off,sign-off (production constraints),+30.1,0,+20.3,+5.7,0,0,58.70,,2.2,11.6,,,1.01 (sign-off)
+production ECO of route 8 clean checkout,release_1_0.rst,ECO to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.5,0,0,59.46,11424,3.0,10.5,15.3,305,1.14 (sign-off)
