@@ -143,4 +143,5 @@ clock-report:
 	test $$failed -eq 0
 
 include eco/eco.mk
+include eco/function.mk
 include handoff/handoff.mk

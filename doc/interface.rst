@@ -217,7 +217,7 @@ not used.
    * - 0x000
      - ``ID``
      - RO
-     - 0x46444531
+     - 0x46444531 in the base revision, 0x46444532 in the production revision
    * - 0x004
      - ``CONTROL``
      - W
@@ -286,8 +286,9 @@ not used.
    * - 24:16
      - pairs of the current set still to be accepted (0 to 256)
 
-The counters wrap modulo 2^32. Error energies and ``STATUS`` are not
-cleared by ``CLEAR``. After ``rst_n`` the counters, error energies and
+The counters wrap modulo 2^32. ``STATUS`` is not cleared by ``CLEAR``. The
+error energies are cleared by it in the production revision only (see
+Revisions below). After ``rst_n`` the counters, error energies and
 ``LATENCY_MAX`` start at zero, and ``STATUS`` shows ``IDLE`` at 1 and every
 other field at 0 until the first load completes. Bits of ``STATUS`` that the
 table does not list read 0.
@@ -304,10 +305,56 @@ Requests that meet:
   and that update is lost.
 - A ``CLEAR`` that completes while an earlier one awaits its acknowledge is
   merged with it. Any other ``CLEAR`` clears the counters once, within 50 ns
-  of its completion.
+  of its completion. With the handshake at rest (no ``CLEAR`` in the 20
+  ``pclk`` cycles before), it acts at exactly the fourth rising ``clk`` edge
+  after the rising ``pclk`` edge that follows the edge completing its access.
+  The counters read zero after that edge, and an update at that edge is
+  lost.
 - ``CLEAR`` also sets ``LATENCY_MAX`` to zero.
 - A read of a register while a new snapshot arrives returns the old or the
   new snapshot, either one whole.
+
+Revisions
+---------
+
+Two revisions of the slice ship from one RTL. The engineering samples carry
+the base layout. The production stepping carries the production revision, in
+which an ECO changes two registers. Ports, timing at the ports, every other
+register and the datapath are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - base
+     - production
+   * - ``ID``
+     - 0x46444531
+     - 0x46444532
+   * - ``ERROR_P0S``, ``ERROR_P0W``, ``ERROR_C1``, ``ERROR_C2``
+     - keep the last job's figure across ``CLEAR``
+     - set to zero by ``CLEAR``, like the counters
+
+In the production revision an error energy reads zero from the ``clk`` edge
+at which a ``CLEAR`` acts until a job of its kind completes after that edge.
+Software that clears, waits and reads can therefore tell a slice that
+completed no job of a kind since the clear from one that did.
+
+An error energy takes its job's figure at one ``clk`` edge. For ``ERROR_C1``
+and ``ERROR_C2`` this is the third rising edge after the edge that samples the
+job's last soft symbol at the port. ``ERROR_P0S`` and ``ERROR_P0W`` have no
+port of their own, and follow the same rule inside. Requests that meet, in the
+production revision:
+
+- ``CLEAR`` and a job's completion at the same ``clk`` edge: the clear wins,
+  the energy reads zero, and that job's figure is lost, as for the counters.
+  A completion one edge later is kept.
+- A ``CLEAR`` merged with an earlier one acts once, with the earlier one.
+- A ``CLEAR`` in flight when ``rst_n`` is asserted may act again just after
+  the release. The energies are zero by then, and no job can complete so
+  soon, so nothing changes.
+- A ``CLEAR`` dropped by ``preset_n`` (see Resets) never acts, and the
+  energies keep their figures, as the counters do.
 
 Resets
 ------

@@ -1,25 +1,30 @@
 include = "signoff/fde.limits.toml"
 name = "fde_eco"
-design = "design.json"
+# The production revision's RTL and testbench: the frozen ones with the patches of eco/ applied
+# (make production-sources).
+design = "build/production/design.json"
 # Tool time-outs doubled: this run follows the base's on the same machine, and under that load the
 # rtl check's netlist reader was seen to time out at the single limit.
 patience = 2
 
-# The production revision by default. The margin of the base under the production constraints is
-# read with -D layout=build/fde/final.
+# The production revision by default: the layout of the functional ECO. The margin of the base
+# under the production constraints is read with -D layout=build/fde/final.
 [vars]
-layout = "build/eco/fde_eco"
+layout = "build/production/fde_production"
 
+# After the functional change, equivalence compares the layout with the patched RTL synthesized
+# as the base is.
 [files]
-synth = "$layout.v"
+synth = "build/production/synth/synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
 # FROZEN
-# The ECO adds, resizes and re-thresholds cells on the routed base, and moves a few of them.
+# Against the production layout of release 1.0, the timing ECO of the routed base. The
+# functional ECO changes logic, so logic is not kept; the rest is.
 [frozen]
-start = "build/fde/final.def"
-keep = ["clock_tree", "pins", "pin_order", "outline", "logic"]
+start = "build/eco/fde_eco.def"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
 
 # POWER
 # The chip's M9 straps cross the block every 10.8 um, VDD and VSS in turn, and feed its M8
@@ -88,11 +93,10 @@ name = "shift"
 sdc = ["eco/shift.sdc"]
 
 # SCAN
-# The ECO's netlist, which stands as files.synth, holds the stitched chains already.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
+stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after the first global placement"
 
 # CROSSINGS
