@@ -11,7 +11,7 @@ PICTURE ?= runs/placement.png
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one report shows all of them.
-CI_STEPS = model-test front-end place check-floorplan cell-report early equivalence
+CI_STEPS = model-test front-end production-bench place check-floorplan cell-report early equivalence
 
 ci:
 	@passed=0; failed=0; \

@@ -20,9 +20,15 @@ The RTL was frozen at commit 16b27e8, and the outline was derived from that
 netlist. A review of the sequencer (design review, S1) then gave a reason to
 replace its booking rule (commit 9418fe4), and the first placement of that
 netlist gave a reason to register two of its control paths (commit dadaffc,
-placed setup slack from -247 ps to -17 ps). The RTL is frozen again at
-dadaffc, with the outline unchanged. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+placed setup slack from -247 ps to -17 ps). The RTL was frozen again at
+dadaffc, with the outline unchanged. One change followed, in commit 7c53a55:
+the review of the deadline rule (design review, D1) showed that a packet's
+last P0W can run after its C2, so ``coef_ready`` now waits until every
+spectrum buffer is free instead of until every C2 has read the store. The
+layouts of both revisions are built from the RTL of commit 7c53a55, which no
+later commit changes. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the production revision's functional
+change is a patch applied to a copy (production ECO).
 
 Throughput
 ----------
@@ -661,6 +667,19 @@ placed cells moved.
 Because the production revision cannot change the clock tree, the base's tree
 plan aims every clock pin at 75 ps, and the base's hold repair keeps 10 ps of
 margin over its own 5 ps of uncertainty.
+
+The production stepping also takes a functional change that the engineering
+samples do not: ``CLEAR`` sets the four error energies to zero, and ``ID``
+reads 0x46444532 (:doc:`interface`, Revisions). Since the stepping has not
+taped out, the change is taken as a late change is taken, as a second ECO on
+the routed database of the timing ECO. The RTL and testbench changes are
+patches in ``eco/`` that the build applies to copies, so the frozen RTL and
+both ECOs' scripts rebuild every database of the first release unchanged. The
+energies need no new function: their reset pins move to the counters' clear
+term, which the netlist already holds in both polarities. The word-0 decode of
+``ID`` is new logic of five cells next to the read-data registers. The same
+freeze and the same production figures hold, and the moved share is counted
+against the production layout of the first release.
 
 Verification
 ------------

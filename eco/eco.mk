@@ -72,17 +72,22 @@ ECO_LAYOUT_CHECKS = $(LAYOUT_CHECKS),frozen
 eco-margin: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	signoff run signoff/fde_eco.toml -D layout=$(BUILD)/final --only slack,electrical --out build/signoff-margin
 
-eco-signoff: eco $(FINAL_DEF)
+eco-signoff: eco function-eco $(PRODUCTION_SYNTH)
 	signoff run signoff/fde_eco.toml --only $(ECO_LAYOUT_CHECKS) --out build/signoff-eco
 
-# The whole sign-off of the production revision, its equivalence with the base and the own
-# checks, each run even after a failure, as make signoff does for the base.
-signoff-eco: eco $(FINAL_DEF) $(FINAL_NETLIST)
+# The whole sign-off of the production revision on the layout of the functional ECO
+# (eco/function.mk), then the own checks, each run even after a failure, as make signoff does
+# for the base: the timing ECO against the base (equivalence, cells moved, macros and grid), and
+# the functional ECO against the timing ECO (scope, cells moved, macros and grid) and on its own
+# (cell and clock reports on sign-off's parasitics).
+SIGNOFF_ECO_CHECKS = eco-equivalence eco-moved eco-unchanged function-checks
+
+signoff-eco: eco function-eco $(PRODUCTION_SYNTH) $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
 	signoff run signoff/fde_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
-	for check in eco-equivalence eco-checks; do \
+	for check in $(SIGNOFF_ECO_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check ECO_PARASITICS=build/signoff/eco/parasitics || { status=1; echo "signoff-eco: $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check FUNCTION_PARASITICS=build/signoff/eco/parasitics || { status=1; echo "signoff-eco: $$check failed"; }; \
 	done; \
 	exit $$status
 

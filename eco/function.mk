@@ -1,5 +1,5 @@
 .PHONY: production-sources production-synth production-bench function-eco function-picture \
-  function-signoff function-checks function-moved function-unchanged function-cells function-clocks
+  function-checks function-moved function-unchanged function-cells function-clocks
 
 # PRODUCTION SOURCES
 # The production revision's RTL and testbench are the frozen ones with the patches of eco/
@@ -22,12 +22,14 @@ $(PRODUCTION)/sources.done: $(RTL_FILES) tb/fde_tb.sv $(wildcard tb/cells/*.sv) 
 	touch $@
 
 # The patched RTL synthesized as the base is, for sign-off's equivalence check.
-PRODUCTION_SYNTH := $(PRODUCTION)/synth/synth.v
+# The synthesis runs in a make of its own, under its own build folder, and its netlist is copied.
+PRODUCTION_SYNTH := $(PRODUCTION)/synth.v
 
 production-synth: $(PRODUCTION_SYNTH)
 
-$(PRODUCTION_SYNTH): $(PRODUCTION)/sources.done constraints/func.sdc
-	$(MAKE) --no-print-directory synth BUILD=$(PRODUCTION)/synth RTL_FILES="$(PRODUCTION_RTL_FILES)"
+$(PRODUCTION_SYNTH): $(PRODUCTION)/sources.done constraints/func.sdc tools/synth.tcl
+	$(MAKE) --no-print-directory synth BUILD=$(PRODUCTION)/synthesis RTL_FILES="$(PRODUCTION_RTL_FILES)"
+	cp $(PRODUCTION)/synthesis/synth.v $@
 
 # The patched testbench on the patched RTL, every run.
 production-bench: $(PRODUCTION)/sources.done
@@ -72,12 +74,6 @@ $(FUNCTION_DEF) $(FUNCTION_NETLIST): $(FUNCTION_FLOW_RESULTS)/6_final.odb
 
 $(FUNCTION_GDS): $(FUNCTION_FLOW_RESULTS)/6_final.gds
 	cp $< $@
-
-# SIGN-OFF
-# The production revision's layout checks and frozen check while working; make signoff-eco
-# runs the whole sign-off.
-function-signoff: function-eco $(PRODUCTION_SYNTH) $(ECO_DEF)
-	signoff run signoff/fde_eco.toml --only $(ECO_LAYOUT_CHECKS) --out build/signoff-production
 
 # OWN CHECKS
 # Against the production layout of release 1.0 (the timing ECO): cells moved, macros and grid

@@ -110,9 +110,9 @@ proc combinational {inst} {
   expr {![$master isSequential] && ![$master isBlock]}
 }
 
-proc net_value {net values {depth 0}} {
+proc net_value {net {depth 0}} {
   set name [$net getName]
-  if {[dict exists $values $name]} { return [dict get $values $name] }
+  if {[info exists ::known($name)]} { return $::known($name) }
   set out [driver $net]
   if {$out eq "" || $depth > 8 || ![combinational [$out getInst]]} { error "unknown $name" }
   set function [output_function $out]
@@ -120,24 +120,42 @@ proc net_value {net values {depth 0}} {
   set expression [string map {* " && " + " || "} $function]
   foreach iterm [[$out getInst] getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set bit [net_value [$iterm getNet] $values [expr {$depth + 1}]]
+    set bit [net_value [$iterm getNet] [expr {$depth + 1}]]
     set expression [regsub -all "\\m[[$iterm getMTerm] getName]\\M" $expression $bit]
   }
-  expr $expression
+  set ::known($name) [expr "($expression) ? 1 : 0"]
 }
 
-# Truth table of a net over the given nets, or an empty list if it depends on anything else.
-proc truth_table {net inputs} {
-  set table {}
+# Truth tables of nets over the given input nets, row by row with the first input as the most
+# significant bit. A net that depends on anything else gets an empty table.
+proc truth_tables {nets inputs} {
+  set tables [dict create]
+  foreach net $nets { dict set tables $net {} }
+  set open $nets
   for {set row 0} {$row < (1 << [llength $inputs])} {incr row} {
-    set values [dict create]
-    foreach input $inputs bit [lrange [split [format %08b $row] ""] end-[expr {[llength $inputs] - 1}] end] {
-      dict set values [$input getName] $bit
+    array unset ::known
+    set bit [llength $inputs]
+    foreach input $inputs {
+      incr bit -1
+      set ::known([$input getName]) [expr {($row >> $bit) & 1}]
     }
-    if {[catch {net_value $net $values} value]} { return {} }
-    lappend table [expr {$value ? 1 : 0}]
+    set still {}
+    foreach net $open {
+      if {[catch {net_value $net} value]} {
+        dict set tables $net {}
+      } else {
+        dict lappend tables $net $value
+        lappend still $net
+      }
+    }
+    set open $still
   }
-  return $table
+  array unset ::known
+  return $tables
+}
+
+proc truth_table {net inputs} {
+  dict get [truth_tables [list $net] $inputs] $net
 }
 
 proc find_inst {pattern} {
@@ -191,9 +209,11 @@ global_route -start_incremental
 # registers' next-state logic reads the clk reset at a few pins only, and their function with
 # the reset replaced by "reset released and no clear" is the new one. The counters already have
 # that term in both polarities, so each such pin moves to the net of its own polarity.
-set energies [lmap name [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {error_energy\[*}] {
-  $block findInst $name
-}]
+# The database keeps the netlist's escaped brackets in instance names.
+set energies {}
+foreach inst [$block getInsts] {
+  if {[regexp {^error_energy\\\[} [$inst getName]]} { lappend energies $inst }
+}
 if {[llength $energies] != $::env(FUNCTION_ENERGY_BITS)} {
   error "found [llength $energies] error-energy registers, expected $::env(FUNCTION_ENERGY_BITS)"
 }
@@ -302,7 +322,7 @@ set id_old [expr {$::env(FUNCTION_ID_OLD)}]
 set id_new [expr {$::env(FUNCTION_ID_NEW)}]
 set read_data [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_regs\.apb_rdata\[([0-9]+)\]} [$inst getName] -> bit]} { dict set read_data $bit $inst }
+  if {[regexp {^u_regs\.apb_rdata\\\[([0-9]+)\\\]} [$inst getName] -> bit]} { dict set read_data $bit $inst }
 }
 if {[dict size $read_data] != 32} { error "found [dict size $read_data] read data registers, expected 32" }
 
@@ -327,32 +347,120 @@ proc hook {inst pin net} {
   $iterm connect $net
 }
 
-# Address bits after their port buffers.
-proc address_net {bit} {
-  set net [[$::block findBTerm "apb_addr\[$bit\]"] getNet]
-  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [output_net [[lindex $loads 0] getInst]]
+# WORD-0 TERM
+# The term is built from what the register decode already holds: nets after the address ports
+# that are 1 exactly when a set of address bits is all zero (Z) or when any of them is one (N),
+# single bits and their buffered copies included. The largest sets are taken first, and of equal
+# ones the net with a pin nearest the read data registers, which keeps the new wires short.
+set address {}
+for {set bit 2} {$bit <= 11} {incr bit} {
+  lappend address [[$block findBTerm "apb_addr\[$bit\]"] getNet]
+}
+set candidates {}
+set frontier $address
+for {set level 0} {$level < 8} {incr level} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![combinational [$iterm getInst]]} continue
+      set out [output_net [$iterm getInst]]
+      if {$out eq "NULL" || [lsearch -exact $candidates $out] >= 0} continue
+      lappend candidates $out
+      lappend next $out
+    }
   }
-  return $net
+  set frontier $next
+}
+set tables [truth_tables $candidates $address]
+set bits [llength $address]
+set rows [expr {1 << $bits}]
+set terms {}
+foreach net $candidates {
+  set table [dict get $tables $net]
+  if {![llength $table]} continue
+  # The set is every bit that some row of the term's rarer value holds at 0 throughout.
+  foreach {kind value} {Z 1 N 0} {
+    set free 0
+    set count 0
+    for {set row 0} {$row < $rows} {incr row} {
+      if {[lindex $table $row] == $value} {
+        set free [expr {$free | $row}]
+        incr count
+      }
+    }
+    set mask [expr {~$free & ($rows - 1)}]
+    set size 0
+    for {set bit 0} {$bit < $bits} {incr bit} { incr size [expr {($mask >> $bit) & 1}] }
+    if {$size && [lindex $table 0] == $value && $count == (1 << ($bits - $size))} {
+      lappend terms [list $kind $mask $size $net]
+    }
+  }
+}
+set point [[dict get $read_data 0] getLocation]
+set chosen {}
+set covered 0
+while {$covered != $rows - 1} {
+  set best ""
+  foreach term $terms {
+    lassign $term kind mask size net
+    if {$mask & $covered} continue
+    set distance 1e12
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {min($distance, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+    }
+    if {$best eq "" || $size > $best_size || ($size == $best_size && $distance < $best_distance)} {
+      set best $term
+      set best_size $size
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "the address bits cannot be covered by disjoint terms" }
+  lappend chosen $best
+  set covered [expr {$covered | [lindex $best 1]}]
+}
+foreach term $chosen {
+  lassign $term kind mask size net
+  puts [format "FUNCTION word-0 term %s of %d address bits (mask 0x%03x): %s" $kind $size $mask [$net getName]]
 }
 
+# The terms give the word-0 term (high at word 0) or its complement. A single term is taken as
+# it stands, and the other polarity is made by an inverter only where a gate needs it. Several
+# terms are joined by one NOR, Z terms through an inverter each.
+set zero_terms [lmap term $chosen { if {[lindex $term 0] eq "Z"} { lindex $term 3 } else continue }]
+set one_terms [lmap term $chosen { if {[lindex $term 0] eq "N"} { lindex $term 3 } else continue }]
 set added {}
-set place [[dict get $read_data 0] getLocation]
-set word_low [new_net id_word_low]
-set word_high [new_net id_word_high]
-set word_zero [new_net id_word_zero]
-set low [new_cell OR5x1_ASAP7_75t_R id_word_low_or $place]
-set high [new_cell OR5x1_ASAP7_75t_R id_word_high_or $place]
-set zero [new_cell NOR2x1_ASAP7_75t_R id_word_zero_nor $place]
-foreach pin {A B C D E} bit {2 3 4 5 6} { hook $low $pin [address_net $bit] }
-foreach pin {A B C D E} bit {7 8 9 10 11} { hook $high $pin [address_net $bit] }
-hook $low Y $word_low
-hook $high Y $word_high
-hook $zero A $word_low
-hook $zero B $word_high
-hook $zero Y $word_zero
+set word_zero ""
+set word_nonzero ""
+if {[llength $chosen] == 1} {
+  if {[llength $zero_terms]} { set word_zero [lindex $zero_terms 0] } else { set word_nonzero [lindex $one_terms 0] }
+} else {
+  set inputs $one_terms
+  foreach net $zero_terms {
+    set inverted [new_net id_word_term_[llength $inputs]]
+    set inverter [new_cell INVx1_ASAP7_75t_R id_word_invert_[llength $inputs] $point]
+    hook $inverter A $net
+    hook $inverter Y $inverted
+    lappend inputs $inverted
+  }
+  if {[llength $inputs] > 3} { error "the word-0 term needs a NOR of [llength $inputs] inputs" }
+  set word_zero [new_net id_word_zero]
+  set gate [new_cell NOR[llength $inputs]x1_ASAP7_75t_R id_word_zero_nor $point]
+  foreach net $inputs pin [lrange {A B C} 0 [expr {[llength $inputs] - 1}]] { hook $gate $pin $net }
+  hook $gate Y $word_zero
+}
 
+proc word_zero {} {
+  if {$::word_zero eq ""} {
+    set ::word_zero [new_net id_word_zero]
+    set inverter [new_cell INVx1_ASAP7_75t_R id_word_zero_invert [[dict get $::read_data 0] getLocation]]
+    hook $inverter A $::word_nonzero
+    hook $inverter Y $::word_zero
+  }
+  return $::word_zero
+}
+
+# The next state of a bit that reads 1 in the old ID, taken before any D pin moves.
 set reference ""
 for {set bit 0} {$bit < 32} {incr bit} {
   if {($id_old >> $bit) & 1} {
@@ -360,6 +468,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
     break
   }
 }
+
 for {set bit 0} {$bit < 32} {incr bit} {
   if {!((($id_old ^ $id_new) >> $bit) & 1)} continue
   set register [dict get $read_data $bit]
@@ -370,28 +479,48 @@ for {set bit 0} {$bit < 32} {incr bit} {
   if {($id_new >> $bit) & 1} {
     set cell [new_cell AO21x1_ASAP7_75t_R id_set_$bit $location]
     hook $cell A1 $reference
-    hook $cell A2 $word_zero
+    hook $cell A2 [word_zero]
     hook $cell B $old
   } else {
-    # Low at word 0: NOR of the inverted next state and the word-0 term. An inverter that
-    # drives the D pin already holds the inverted next state on its input.
-    set out [driver $old]
-    if {[string match INV* [[[$out getInst] getMaster] getName]]} {
-      set inverted [[[$out getInst] findITerm A] getNet]
+    # Low at word 0: the next state AND the complement of the word-0 term where the decode
+    # holds it, else a NOR of the inverted next state and the term. An inverter that drives the
+    # D pin already holds the inverted next state on its input.
+    if {$word_nonzero ne ""} {
+      set cell [new_cell AND2x2_ASAP7_75t_R id_clear_$bit $location]
+      hook $cell A $old
+      hook $cell B $word_nonzero
     } else {
-      set inverted [new_net id_inverted_$bit]
-      set inverter [new_cell INVx1_ASAP7_75t_R id_invert_$bit $location]
-      hook $inverter A $old
-      hook $inverter Y $inverted
+      set out [driver $old]
+      if {[string match INV* [[[$out getInst] getMaster] getName]]} {
+        set inverted [[[$out getInst] findITerm A] getNet]
+      } else {
+        set inverted [new_net id_inverted_$bit]
+        set inverter [new_cell INVx1_ASAP7_75t_R id_invert_$bit $location]
+        hook $inverter A $old
+        hook $inverter Y $inverted
+      }
+      set cell [new_cell NOR2x1_ASAP7_75t_R id_clear_$bit $location]
+      hook $cell A $inverted
+      hook $cell B $word_zero
     }
-    set cell [new_cell NOR2x1_ASAP7_75t_R id_clear_$bit $location]
-    hook $cell A $inverted
-    hook $cell B $word_zero
   }
   hook $cell Y $next
   $d disconnect
   $d connect $next
   puts "FUNCTION ID bit $bit: [$register getName] from [$old getName] to [$next getName]"
+}
+
+# Each new cell starts at the centre of the cells that it connects to, so that its wires stay
+# short, and legalization then finds it a free site nearby.
+foreach inst $added {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $inst} { lappend neighbours $other }
+    }
+  }
+  $inst setLocation {*}[centre $neighbours]
 }
 global_connect
 
@@ -508,7 +637,7 @@ dict for {name entry} $start_cells {
 }
 set units [$block getDbUnitsPerMicron]
 puts [format "FUNCTION timing: setup %.1f ps to %.1f ps, hold %.1f ps to %.1f ps" \
-  [expr {$start_setup * 1e12}] [expr {[worst max] * 1e12}] [expr {$start_hold * 1e12}] [expr {[worst min] * 1e12}]]
+  $start_setup [worst max] $start_hold [worst min]]
 puts "FUNCTION cells: $cells_added added, $cells_resized resized, $cells_moved moved, $cells_removed removed"
 puts "FUNCTION nets: [llength $touched] routed again, $rewired energy pins moved to the clear term"
 puts [format "FUNCTION wire: %.1f um added" [expr {([wire_length] - $start_wire) / double($units)}]]

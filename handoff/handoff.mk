@@ -1,5 +1,6 @@
 # REVISIONS
-# Engineering samples ship the base layout, the production stepping the layout of the ECO.
+# Engineering samples ship the base layout, the production stepping the layout of the functional
+# ECO, which follows the timing ECO.
 REVISION ?= base
 
 HANDOFF_DB_base = $(FLOW_RESULTS)/6_final.odb
@@ -9,10 +10,10 @@ HANDOFF_GDS_base = $(FINAL_GDS)
 HANDOFF_SDC_func_base = constraints/func.sdc
 HANDOFF_SDC_shift_base = constraints/shift.sdc
 
-HANDOFF_DB_production = $(ECO_FLOW_RESULTS)/6_final.odb
-HANDOFF_DEF_production = $(ECO_DEF)
-HANDOFF_NETLIST_production = $(ECO_NETLIST)
-HANDOFF_GDS_production = $(ECO_GDS)
+HANDOFF_DB_production = $(FUNCTION_FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF_production = $(FUNCTION_DEF)
+HANDOFF_NETLIST_production = $(FUNCTION_NETLIST)
+HANDOFF_GDS_production = $(FUNCTION_GDS)
 HANDOFF_SDC_func_production = eco/func.sdc
 HANDOFF_SDC_shift_production = eco/shift.sdc
 

@@ -15,7 +15,7 @@ layout = "build/production/fde_production"
 # After the functional change, equivalence compares the layout with the patched RTL synthesized
 # as the base is.
 [files]
-synth = "build/production/synth/synth.v"
+synth = "build/production/synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
