@@ -6,8 +6,22 @@ the baseband spine. The slice is a flat ASAP7 block of 285.66 x 142.83 um
 with 13 SRAM macros, clocked by ``clk`` at 1.125 GHz and ``pclk`` at 200 MHz.
 It ships in two revisions: ``base`` for the engineering samples and
 ``production``, the ECO of the same layout under the production hold and
-transition limits. Pins, outline, power grid, macros and clock tree are the
-same in both.
+transition limits, with a functional ECO of two registers on top. Pins,
+outline, power grid, macros and clock tree are the same in both.
+
+Telling the revisions apart
+---------------------------
+
+Software reads ``ID`` at 0x000: 0x46444531 is the base revision and
+0x46444532 the production revision. Only two register rules differ
+(interface note, Revisions). In the production revision ``CLEAR`` also sets
+the four error energies to zero, so a driver that judges the gain of
+cancellation can clear, wait for the jobs it needs, and read, and a zero then
+means that no job of that kind completed since the clear. A driver that must
+run on both revisions reads ``ID`` first and, on the base revision, keeps the
+energies read before the clear for comparison instead. The ports, their
+timing and every other register are the same, so the chip's logic and its
+timing constraints need no change between the steppings.
 
 Hand-off views
 --------------

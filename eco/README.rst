@@ -97,8 +97,8 @@ Targets
      - sign-off's slack and electrical checks on the base under the
        production constraints (``build/signoff-margin``)
    * - ``make eco-signoff``
-     - sign-off's layout checks and the frozen check on the ECO
-       (``build/signoff-eco``)
+     - sign-off's layout checks and the frozen check on the production
+       revision, which is the functional ECO's layout (``build/signoff-eco``)
    * - ``make eco-classes``
      - failing ends and nets by class and path group, at SS and FF in both
        modes, from a DEF and sign-off's parasitics of it (``CLASS_DEF``,
@@ -110,12 +110,17 @@ Targets
      - ``eco-moved``, ``eco-unchanged``, ``eco-cells`` and ``eco-clocks``
    * - ``make signoff-eco``
      - the whole sign-off of the production revision, then
-       ``eco-equivalence`` and ``eco-checks`` on its parasitics
+       ``eco-equivalence``, ``eco-moved`` and ``eco-unchanged`` on the timing
+       ECO and ``function-checks`` on the functional ECO
 
-``signoff/fde_eco.toml`` is the ECO's sign-off configuration. It includes the
-locked limits, takes the production constraints as its modes, and compares the
-ECO with the base's final DEF under ``[frozen]`` (clock tree, pins, pin order,
-outline and logic). ``-D layout=build/fde/final`` points it at the base.
+``signoff/fde_eco.toml`` is the production revision's sign-off
+configuration. It includes the locked limits, takes the production
+constraints as its modes, names the patched RTL and testbench as its design
+(``build/production/design.json``), takes the patched RTL synthesized as the
+base is for its equivalence check, and compares the functional ECO's layout
+with the timing ECO's DEF under ``[frozen]`` (clock tree, pins, pin order and
+outline; logic changes by design). ``-D layout=build/fde/final`` points it at
+the base.
 
 Own checks
 ----------
@@ -157,3 +162,91 @@ Seen to fail
    * - ``eco-classes``
      - a parasitics folder that does not exist
      - ``eco-classes: build/nothing/SS.spef is missing``
+
+Functional ECO
+==============
+
+Release 1.1 changes two registers of the production revision (interface
+note, Revisions): ``CLEAR`` also zeroes the four error energies, and ``ID``
+reads 0x46444532. The production stepping had not taped out, so the change is
+taken as a late change is taken, by a second ECO on the routed database of
+the timing ECO. The frozen RTL, the testbench and both earlier stages' scripts
+stay as they are, so ``make`` still rebuilds every database of release 1.0.
+
+Patches
+-------
+
+``production_rtl.patch`` adds the counters' clear to the energies' reset and
+changes the ID constant. ``production_tb.patch`` adds the testbench's checks
+of the new rules (``tb/README.rst``, Production revision).
+``make production-sources`` copies ``rtl/`` and ``tb/`` to
+``build/production``, applies both patches there and writes the design
+description that names the copies. ``make production-synth`` synthesizes the
+patched RTL as the base is, for sign-off's equivalence check, and
+``make production-bench`` runs every run of the patched testbench on the
+patched RTL, as CI does.
+
+Stage
+-----
+
+``function.tcl`` runs in the router on ``build/flow/results/asap7/fde/eco/6_final.odb``
+and finds everything by query:
+
+- The energies are the 124 registers named ``error_energy``. Their
+  next-state cone is traced back to registers and ports, and the pins in it
+  whose net is the ``clk`` reset alone (after its synchronizer and test
+  bypass, through buffers and inverters) are listed with the reset's
+  polarity there. Every cell after such a pin must feed the energies alone.
+- The counters' clear term is searched after the clear register: nets whose
+  truth table over the reset and that register is "released and no clear" or
+  its complement. The netlist holds both, so the energies need no new
+  function. Each listed pin moves to the term of its own polarity, the one
+  whose driver is nearest, and the old reset nets keep their other loads.
+- ``ID`` is read through the 32 ``u_regs.apb_rdata`` registers. The bits that
+  differ between the two ID words get a new next state at word 0: a bit that
+  clears is ANDed with "word not 0", a bit that sets takes the next state of
+  a bit that read 1 in the old word (which at word 0 is "read, no reset").
+  The word-0 term is built from what the register decode already holds. Nets
+  after the address ports are classified by their truth table over the ten
+  word-address bits, as "all of a set of bits are zero" or "any of them is
+  one", and the largest sets are taken. The decode holds "word not 0" as one
+  net, so one inverter gives the other polarity.
+
+New cells start at the centre of the cells that they connect and are then
+legalized with every other cell locked. Nets whose pins changed lose their
+wires and are routed again alone, then antennas, fill and extraction follow.
+Repair runs only if the routed change leaves a slew, hold or setup miss, and
+then only on that.
+
+On route 8 the change took 3 cells (``AND2x2``, ``AO21x1`` and ``INVx1``, all
+RVT, beside the read data registers), 4 pins moved to existing nets, 10 nets
+routed again and 56 um of wire. No cell moved, was resized or was removed,
+and the ECO's own timing stayed at +27.7 ps setup and +5.1 ps hold
+(``function.log``, before sign-off's extraction).
+
+Scope proof
+-----------
+
+``make function-scope`` compares the functional ECO's netlist with the
+production netlist of release 1.0, register by register with scan included,
+in one sweep that lists every compare point that differs and every one left
+undecided. ``tools/eco_scope.py`` passes only if none is undecided, every
+point that differs is the next state of an energy bit or of
+``u_regs.apb_rdata[0]`` or ``[1]``, and all 126 of those differ.
+
+Own checks of the functional ECO (``make function-checks``) are
+``function-scope``, ``function-moved`` and ``function-unchanged`` (against
+the timing ECO's DEF, with the timing ECO's scripts), and ``function-cells``
+and ``function-clocks`` (the cell and clock reports on the final DEF and
+sign-off's parasitics of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``function-scope``
+     - functional ECO netlist with one ``AND2x2`` of the forward transform's
+       twiddle multiplier turned into an ``OR2x2``
+     - 17 ``MISS ... differs and is not an intended point`` lines, exit 1
