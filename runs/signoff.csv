@@ -32,7 +32,7 @@ fde_eco,bench_idle_hold_cycles,0
 fde_eco,bench_last_beat_wait_cycles,0
 fde_eco,bench_latency_cycles,4164
 fde_eco,bench_periodic_hold_cycles,0
-fde_eco,cell_area_um2,11424.4
+fde_eco,cell_area_um2,11424.6
 fde_eco,core_area_um2,39651.2
 fde_eco,die_area_um2,40800.8
 fde_eco,excepted_endpoints,1308
@@ -42,6 +42,6 @@ fde_eco,max_delays_ns,15.8888
 fde_eco,period_ns,0.8888
 fde_eco,power_mw,130.845
 fde_eco,setup_slack_ns,0.035372
-fde_eco,synth_cells,88893
+fde_eco,synth_cells,59784
 fde_eco,timed_endpoints,52002
 fde_eco,wire_length_um,392122
