@@ -236,9 +236,11 @@ point that differs is the next state of an energy bit or of
 
 Own checks of the functional ECO (``make function-checks``) are
 ``function-scope``, ``function-moved`` and ``function-unchanged`` (against
-the timing ECO's DEF, with the timing ECO's scripts), and ``function-cells``
-and ``function-clocks`` (the cell and clock reports on the final DEF and
-sign-off's parasitics of it).
+the timing ECO's DEF, with the timing ECO's scripts), ``function-cells`` and
+``function-clocks`` (the cell and clock reports on the final DEF and
+sign-off's parasitics of it), ``function-scan-shift`` (the scan shift through
+every chain of the final layout) and ``function-x-check`` (the four-state
+checks after reset on the patched RTL and the final netlist).
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,6 @@
 .PHONY: production-sources production-synth production-bench function-eco function-picture \
-  function-checks function-moved function-unchanged function-cells function-clocks
+  function-checks function-moved function-unchanged function-cells function-clocks \
+  function-scan-shift function-x-check
 
 # PRODUCTION SOURCES
 # The production revision's RTL and testbench are the frozen ones with the patches of eco/
@@ -79,7 +80,8 @@ $(FUNCTION_GDS): $(FUNCTION_FLOW_RESULTS)/6_final.gds
 # Against the production layout of release 1.0 (the timing ECO): cells moved, macros and grid
 # unchanged, then the cell and clock reports on the final layout.
 FUNCTION_PARASITICS ?= build/signoff/eco/parasitics
-FUNCTION_CHECKS = function-scope function-moved function-unchanged function-cells function-clocks
+FUNCTION_CHECKS = function-scope function-moved function-unchanged function-cells function-clocks \
+  function-scan-shift function-x-check
 
 function-checks:
 	@failed=0; \
@@ -99,6 +101,16 @@ function-unchanged:
 
 function-cells:
 	$(MAKE) --no-print-directory cell-report CHECKED_DEF=$(FUNCTION_DEF)
+
+# The base's scan shift and four-state checks, on the patched RTL and the functional ECO's layout.
+FUNCTION_CHECK_WORK = $(PRODUCTION)/checks
+
+function-scan-shift:
+	$(MAKE) --no-print-directory scan-shift BUILD=$(FUNCTION_CHECK_WORK) CHECKED_DEF=$(FUNCTION_DEF) CHECKED_NETLIST=$(FUNCTION_NETLIST)
+
+function-x-check: $(PRODUCTION)/sources.done
+	$(MAKE) --no-print-directory x-check BUILD=$(FUNCTION_CHECK_WORK) RTL_FILES="$(PRODUCTION_RTL_FILES)"
+	$(MAKE) --no-print-directory x-check-netlist BUILD=$(FUNCTION_CHECK_WORK) X_NETLIST=$(FUNCTION_NETLIST)
 
 function-clocks:
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FUNCTION_DEF) CLOCK_PARASITICS=$(FUNCTION_PARASITICS) \
