@@ -7,15 +7,17 @@ interference cancellation, stronger stream first: each step remodulates one
 stream's QPSK or 16-QAM decisions, cancels them from the other stream's
 spectrum and slices it again. The block is flat, in the ASAP7 PDK, at
 1.125 GHz, with about 60,000 synthesized cells and 13 SRAM macros. It ships
-in two revisions from one RTL: the base layout for the engineering samples,
-and a production revision re-closed from it by ECO under the tighter hold and
-transition figures of the production stepping.
+in two revisions from one frozen RTL: the base layout for the engineering
+samples, and a production revision re-closed from it by ECO under the tighter
+hold and transition figures of the production stepping, with a functional ECO
+of two registers on top (`CLEAR` also zeroes the error energies, and `ID`
+reads 0x46444532).
 
 Base revision (engineering samples):
 
 ![Routed base layout: macros along the north edge, pins on the south edge](runs/layout.png)
 
-Production revision (ECO of the base):
+Production revision (timing and functional ECOs of the base):
 
 ![Routed production layout](runs/layout_production.png)
 
