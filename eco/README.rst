@@ -212,8 +212,10 @@ and finds everything by query:
   one", and the largest sets are taken. The decode holds "word not 0" as one
   net, so one inverter gives the other polarity.
 
-New cells start at the centre of the cells that they connect and are then
-legalized with every other cell locked. Nets whose pins changed lose their
+The session set-up, the records and the miss count repeat those of
+``eco.tcl``, since the timing ECO's script stays as it was released and
+cannot be split into shared parts. New cells start at the centre of the cells
+that they connect and are then legalized with every other cell locked. Nets whose pins changed lose their
 wires and are routed again alone, then antennas, fill and extraction follow.
 Repair runs only if the routed change leaves a slew, hold or setup miss, and
 then only on that.

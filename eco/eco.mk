@@ -72,7 +72,7 @@ ECO_LAYOUT_CHECKS = $(LAYOUT_CHECKS),frozen
 eco-margin: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	signoff run signoff/fde_eco.toml -D layout=$(BUILD)/final --only slack,electrical --out build/signoff-margin
 
-eco-signoff: eco function-eco $(PRODUCTION_SYNTH)
+eco-signoff: eco
 	signoff run signoff/fde_eco.toml --only $(ECO_LAYOUT_CHECKS) --out build/signoff-eco
 
 # The whole sign-off of the production revision on the layout of the functional ECO
@@ -82,7 +82,7 @@ eco-signoff: eco function-eco $(PRODUCTION_SYNTH)
 # (cell and clock reports on sign-off's parasitics).
 SIGNOFF_ECO_CHECKS = eco-equivalence eco-moved eco-unchanged function-checks
 
-signoff-eco: eco function-eco $(PRODUCTION_SYNTH) $(FINAL_DEF) $(FINAL_NETLIST)
+signoff-eco: eco $(FINAL_DEF) $(FINAL_NETLIST)
 	@status=0; \
 	signoff run signoff/fde_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	for check in $(SIGNOFF_ECO_CHECKS); do \

@@ -76,6 +76,11 @@ $(FUNCTION_DEF) $(FUNCTION_NETLIST): $(FUNCTION_FLOW_RESULTS)/6_final.odb
 $(FUNCTION_GDS): $(FUNCTION_FLOW_RESULTS)/6_final.gds
 	cp $< $@
 
+# SIGN-OFF
+# The production revision's sign-off targets (eco/eco.mk, read before this file) also need the
+# functional ECO's layout, the patched sources and their synthesis.
+signoff-eco eco-signoff: function-eco $(PRODUCTION)/sources.done $(PRODUCTION_SYNTH)
+
 # OWN CHECKS
 # Against the production layout of release 1.0 (the timing ECO): cells moved, macros and grid
 # unchanged, then the cell and clock reports on the final layout.
