@@ -21,27 +21,30 @@ Production revision (timing and functional ECOs of the base):
 
 ![Routed production layout](runs/layout_production.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d56cdd0. Its layouts are those of commit 11ad46e: the
-commits between them change documents, run records, pictures, the recorded
-figures and the production configuration's time-outs only, and the commits
-after d56cdd0 only document the release (runs/release_1_0.rst).
+Release 1.1 is commit RELEASE_COMMIT. `make signoff SIGNOFF_FLAGS=--release` ran once on
+a clean checkout of that commit, beside the lock folder and with an empty
+HOME, and then `make handoff-all` in the same clone (runs/release_1_1.rst).
 
-- Base: `make signoff` on a clean checkout of 11ad46e with an empty HOME
-  rebuilt the slice to GDS and gave **SIGNOFF PASS fde** (28 checks passed),
-  and every own check passed (floorplan, scan shift, four-state checks on RTL
-  and netlist, cell report, clock report). `signoff run signoff/fde.toml
-  --release` on the same clone passed as well (release bars applied).
-- Production: `make signoff-eco SIGNOFF_FLAGS=--release` on the same clean
-  clone, pulled to commit d56cdd0 (which adds the production revision's recorded figures),
-  rebuilt nothing and gave **SIGNOFF PASS fde_eco** (29 checks passed) with
-  the release bars applied, then proved the ECO netlist equal to the base's
-  final netlist and passed the ECO's own checks (cells moved, macros and grid
-  unchanged, cell report, clock report).
-- Hand-off views of both revisions were built and checked in the same clean
-  clone (`make handoff-all`).
+- Base (engineering samples, unchanged from release 1.0): **SIGNOFF PASS fde**
+  (29 checks passed, the lock check included), with the release bars, at
+  release 1.0's figures, and every own check passed (floorplan, scan shift,
+  four-state checks on RTL and netlist, cell report, clock report).
+- Production: the timing ECO of release 1.0, then the functional ECO of two
+  registers (runs/function_eco.rst). **SIGNOFF PASS fde_eco** (PROD_PASSED checks
+  passed), with the release bars, judging the patched RTL and testbench on
+  the functional ECO's layout. The own checks passed: the timing ECO's
+  netlist equal to the base's, cells moved and macros and grid unchanged; the
+  scope proof of the functional ECO against release 1.0's production netlist
+  (only the 126 intended points differ), no cell moved, macros and grid
+  unchanged, cell and clock reports, scan shift, four-state checks.
+- Hand-off views of both revisions were built and checked (`make
+  handoff-all`).
 - `signoff/pending` is empty.
+
+Release 1.0 (commit d56cdd0, runs/release_1_0.rst) holds the same base
+layout and the production layout before the functional ECO.
 
 ## Targets and results
 
@@ -52,9 +55,10 @@ figures are estimates.
 |---|---|---|---|---|
 | throughput | 2,048 cycles a pair | 2,048 | same RTL | bench `workload` |
 | latency, last bin offered to last soft symbol | 4,600 cycles | 4,444 worst, 4,164 at full load | same RTL | bench, all runs; model search 4,460 |
-| soft symbols against the model | bit-exact | 12 of 12 runs on RTL and netlists | 12 of 12 runs on its netlist | bench, gatesim |
+| soft symbols against the model | bit-exact | 12 of 12 runs on RTL and netlists | 12 of 12 runs of the patched bench on the patched RTL and netlists | bench, gatesim |
+| registers of the revision | interface note, Revisions | `ID` 0x46444531, energies kept across `CLEAR` | `ID` 0x46444532, energies zeroed by `CLEAR`, the clear winning a meet at one edge | bench `registers`, `reset_clk`, `reset_apb` |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 888.8 ps | +35.4 ps | +35.4 ps | slack |
-| hold at SS, FF; 5 ps (base) and 10 ps (production) uncertainty | 0 | +24.8 ps, +5.5 ps | +19.9 ps, +4.5 ps | slack |
+| hold at SS, FF; 5 ps (base) and 10 ps (production) uncertainty | 0 | +24.8 ps, +5.5 ps | +19.9 ps, +4.6 ps | slack |
 | max transition, clock nets included | 100 ps (base), 75 ps (production) | met | met | electrical |
 | SLVT cells | 35% at most | 10.5% | 10.5% | `make cell-report` |
 | hold buffers | 10% of cell area at most | 3.0% | 3.0% | `make cell-report` |
@@ -62,14 +66,14 @@ figures are estimates.
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | routing |
 | static IR drop | 2% a rail | 1.14% | 1.14% | ir |
 | pins | south edge, spine order | met | frozen | `make check-floorplan`, frozen |
-| scan | full scan, 16 chains | 16 chains shift their pattern | ECO netlist proved equal with scan | `make scan-shift`, `make eco-equivalence` |
+| scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | `make scan-shift`, `make function-scan-shift`, `make eco-equivalence`, `make function-scope` |
 | DRC, LVS | clean | clean | clean | drc, lvs |
-| equivalence | proved | placed netlist = RTL; final = synthesized | ECO netlist = base's final | `make equivalence`, equiv, `make eco-equivalence` |
-| ECO: cells moved | 3% of placed cells at most | - | 0 of 88,870 (23 added, 14 resized) | `make eco-moved` |
+| equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | equiv, rtl, `make eco-equivalence`, `make function-scope` |
+| ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | `make eco-moved`, `make function-moved`, frozen |
 | ECO: tree, macros, pins, grid | frozen | - | unchanged | frozen, `make eco-unchanged` |
 | clock skew at the registers, SRAM clock lag | 44.4 ps; SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.9 ps; 13 to 30 ps (SS) | `make clock-report` |
-| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,893 placed | size, placement |
-| coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | same RTL and bench | coverage, mutants |
+| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | size, placement |
+| coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
 | power, workload at TT (estimate) | none | 130.8 mW | 130.8 mW | power |
 
 The size target is the requirements' estimate of about 50,000 cells; the
@@ -78,9 +82,22 @@ radix-2^2 transforms take about 42,000 cells, a third of the slice's flops in
 their short delay lines (specification, Planned size). Nothing was padded or
 cut to move it.
 
-The RTL is frozen at commit dadaffc (specification), after the sequencer's
-booking rule was replaced following a review (design review, S1 and D1 to
-D5). The outline is frozen at 285.66 x 142.83 um.
+The RTL was frozen again at commit dadaffc (specification), after the
+sequencer's booking rule was replaced following a review (design review, S1
+and D1 to D5). One change followed in commit 7c53a55, for review finding D1:
+`coef_ready` waits until every spectrum buffer is free, since a packet's last
+P0W can run after its C2. The layouts of both revisions are built from the
+RTL of 7c53a55, which no later commit changes; the production revision's
+functional change is a patch in `eco/` applied to a copy. The outline is
+frozen at 285.66 x 142.83 um.
+
+Known weak points, each described where it lies: eight mutant survivors
+(four in each draw) and the forward transform's output framing, which serves
+only a clock-gate enable and an assertion (tb/README.rst); bench phases are sampled, not swept; the
+`CLEAR` meet is checked on `ERROR_C1` alone, since no port shows when the
+other energies take their figures (tb/README.rst, Production revision); the
+rtl check pairs the sequencer's job-queue index bits only through
+`[[retimed]]`, which the equivalence proof covers.
 
 ## Layout of the repository
 
@@ -92,7 +109,7 @@ D5). The outline is frozen at 285.66 x 142.83 um.
 | `tb/`, `tests/` | the self-checking testbench, generated test cases, unit tests |
 | `constraints/` | `func.sdc` and `shift.sdc` of the base |
 | `flow/` | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree |
-| `eco/` | the production ECO stage and its constraints |
+| `eco/` | the production revision: timing ECO, functional ECO, their constraints and the RTL and bench patches |
 | `handoff/` | scripts that write and check the hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
@@ -110,19 +127,24 @@ sign-off.
 The test command is `make ci`. It runs the model's tests and the schedule
 search's tests, the front-end sign-off checks
 (`signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants`),
-synthesis and the flow through global placement, the floorplan and scan
-check, the cell report on the placed DEF, the early sign-off run on the placed
-DEF and the equivalence proof, and ends with a line `ci: N passed, N failed`.
+the patched testbench of the production revision on the patched RTL
+(`make production-bench`, so that the patches cannot go stale), synthesis
+and the flow through global placement, the floorplan and scan check, the
+cell report on the placed DEF, the early sign-off run on the placed DEF and
+the equivalence proof, and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the base from synthesis to GDS, runs the whole
 `signoff run signoff/fde.toml` and the project's own checks (floorplan, scan
 shift through every chain, four-state checks after reset on RTL and netlist,
 cell shares and outline, clock latency), then builds the production
-revision by ECO and runs `make signoff-eco`: the whole
-`signoff run signoff/fde_eco.toml`, the equivalence of the ECO netlist with
-the base's final netlist, and the ECO's own checks (cells moved, macros and
-grid unchanged, cell report, clock report). `SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv.
+revision (the timing ECO on the routed base, the patched RTL and bench, and
+the functional ECO on the timing ECO's database) and runs
+`make signoff-eco`: the whole `signoff run signoff/fde_eco.toml` on the
+functional ECO's layout, the timing ECO's equivalence with the base and its
+cells moved and macros and grid, and the functional ECO's own checks (scope
+proof, cells moved, macros and grid unchanged, cell report, clock report,
+scan shift, four-state checks). `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 
 `make handoff REVISION=base` (or `production`) builds the hand-off views of a
 revision from its final layout into `build/handoff/REVISION/`: GDS, LEF
@@ -133,6 +155,8 @@ doc/integration.rst describes them. Nothing built is committed.
 Other targets: `make synth`, `make place`, `make route`, `make final`,
 `make eco`, `make check-floorplan`, `make early`, `make equivalence`,
 `make eco-equivalence`, `make timing`, `make picture`, `make final-picture`,
-`make eco-picture`, `make scan-shift`, `make x-check`, `make cell-report`,
+`make eco-picture`, `make function-eco`, `make function-scope`,
+`make function-checks`, `make function-picture`, `make production-sources`,
+`make production-synth`, `make scan-shift`, `make x-check`, `make cell-report`,
 `make clock-report`, `make eco-checks`, `make eco-margin`, `make eco-classes`,
 `make handoff-views`, `make handoff-check`.
