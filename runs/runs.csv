@@ -12,3 +12,6 @@ route 8,signoff_deadline.rst,GDS and whole sign-off (working build),sign-off,+35
 route 8 clean checkout,release_1_0.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
 ECO round 2 on route 6,eco_production.rst,production ECO and layout sign-off,sign-off (production constraints),+30.1,0,+20.3,+5.7,0,0,58.70,,2.2,11.6,,,1.01 (sign-off)
 production ECO of route 8 clean checkout,release_1_0.rst,ECO to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.5,0,0,59.46,11424,3.0,10.5,15.3,305,1.14 (sign-off)
+functional ECO on route 8,function_eco.rst,functional ECO to GDS and layout sign-off,sign-off layout checks (production constraints),+35.4,0,+19.9,+4.6,,,,,,,,,
+release 1.1 base clean checkout,release_1_1.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.1 production clean checkout,release_1_1.rst,timing and functional ECOs to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.6,0,0,59.46,11425,3.0,10.5,15.3,305,1.14 (sign-off)

@@ -23,16 +23,17 @@ Production revision (timing and functional ECOs of the base):
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. `make signoff SIGNOFF_FLAGS=--release` ran once on
+Release 1.1 is commit 8d44e0d. `make signoff SIGNOFF_FLAGS=--release` ran once on
 a clean checkout of that commit, beside the lock folder and with an empty
-HOME, and then `make handoff-all` in the same clone (runs/release_1_1.rst).
+HOME, in 47 minutes, and then `make handoff-all` in the same clone, in 8
+(runs/release_1_1.rst).
 
 - Base (engineering samples, unchanged from release 1.0): **SIGNOFF PASS fde**
   (29 checks passed, the lock check included), with the release bars, at
   release 1.0's figures, and every own check passed (floorplan, scan shift,
   four-state checks on RTL and netlist, cell report, clock report).
 - Production: the timing ECO of release 1.0, then the functional ECO of two
-  registers (runs/function_eco.rst). **SIGNOFF PASS fde_eco** (PROD_PASSED checks
+  registers (runs/function_eco.rst). **SIGNOFF PASS fde_eco** (30 checks
   passed), with the release bars, judging the patched RTL and testbench on
   the functional ECO's layout. The own checks passed: the timing ECO's
   netlist equal to the base's, cells moved and macros and grid unchanged; the
@@ -71,7 +72,7 @@ figures are estimates.
 | equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | equiv, rtl, `make eco-equivalence`, `make function-scope` |
 | ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | `make eco-moved`, `make function-moved`, frozen |
 | ECO: tree, macros, pins, grid | frozen | - | unchanged | frozen, `make eco-unchanged` |
-| clock skew at the registers, SRAM clock lag | 44.4 ps; SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.9 ps; 13 to 30 ps (SS) | `make clock-report` |
+| clock skew at the registers, SRAM clock lag | 44.4 ps; SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.8 ps; 13 to 30 ps (SS) | `make clock-report` |
 | size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | size, placement |
 | coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
 | power, workload at TT (estimate) | none | 130.8 mW | 130.8 mW | power |
