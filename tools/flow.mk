@@ -5,7 +5,7 @@ EQUIVALENCE := eqcheck
 THREADS ?= 8
 
 # FLOW SET-UP
-FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fde/$(FLOW_VARIANT)
@@ -19,9 +19,9 @@ flow_variable = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 SYNTH_NETLIST := $(BUILD)/synth.v
 SYNTH_STAGES := $(BUILD)/synth_stages
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 	mkdir -p $(BUILD)
-	SYNTH_TOP=fde SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_TOP=fde SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_LIBS="$(call flow_variable,SLOW_LIB_FILES)" \
 	SYNTH_LEFS="$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
 	SYNTH_DONT_USE="$(call flow_variable,DONT_USE_CELLS)" \
@@ -47,9 +47,9 @@ $(call stage_stamp,$(1)): $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 PLACE_HOOKS = $(addprefix flow/,outline.tcl scan_replace.tcl macros.tcl channel_taps.tcl pdn.tcl \
-  scan_stitch.tcl pins.tcl test_inputs.tcl place_checks.tcl fastroute.tcl) constraints/func.sdc
+  scan_stitch.tcl pins.tcl test_inputs.tcl place_checks.tcl fastroute.tcl) $(FUNC_SDC)
 $(eval $(call stamp_rule,place,$(PLACE_HOOKS)))
-$(eval $(call stamp_rule,cts,flow/cts_setup.tcl flow/cts_finish.tcl constraints/func.sdc constraints/shift.sdc))
+$(eval $(call stamp_rule,cts,flow/cts_setup.tcl flow/cts_finish.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp_rule,grt,flow/fastroute.tcl flow/route_gate.tcl))
 $(eval $(call stamp_rule,final,flow/final_rc.tcl flow/final_corners.tcl))
 
