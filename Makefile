@@ -3,6 +3,12 @@ BUILD ?= build/fde
 RTL_FILES ?= rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 PICTURE ?= runs/placement.png
+FINAL_PICTURE ?= runs/layout.png
+
+# Constraints by mode; synthesis takes the functional ones unless told otherwise.
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SYNTH_SDC ?= $(FUNC_SDC)
 
 .PHONY: ci model-test front-end synth place check-floorplan equivalence early timing picture
 .PHONY: scan-shift x-check x-check-netlist cell-report clock-report \
@@ -86,7 +92,7 @@ early: $(BUILD)/placed.def
 LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
 
 timing: $(BUILD)/placed.def
-	REPORT_DEF=$< REPORT_SDC=constraints/func.sdc REPORT_LEFS="$(LEFS)" \
+	REPORT_DEF=$< REPORT_SDC=$(FUNC_SDC) REPORT_LEFS="$(LEFS)" \
 	REPORT_LIBS="$(call flow_variable,SLOW_LIB_FILES)" REPORT_RC=$(call flow_variable,SET_RC_TCL) \
 	openroad -exit -no_init scripts/report_place.tcl | tee $(BUILD)/placed_timing.txt
 
@@ -95,7 +101,7 @@ picture: $(BUILD)/placed.def
 	openroad -no_init -no_splash scripts/picture.tcl
 
 final-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=runs/layout.png IMAGE_LEFS="$(LEFS)" IMAGE_ROUTED=1 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(FINAL_PICTURE) IMAGE_LEFS="$(LEFS)" IMAGE_ROUTED=1 \
 	openroad -no_init -no_splash scripts/picture.tcl
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
@@ -137,7 +143,7 @@ clock-report:
 	  spef=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(CLOCK_PARASITICS)/$(corner).spef); \
 	  if [ $$spef != placement ] && [ ! -f $$spef ]; then echo "clock-report: $$spef is missing"; exit 1; fi; \
 	  CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" CLOCK_LEFS="$(LEFS)" CLOCK_DEF=$(CLOCK_DEF) \
-	  CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$$spef CLOCK_RC=$(call flow_variable,SET_RC_TCL) CLOCK_SKEW_MAX_PCT=$(CLOCK_SKEW_MAX_PCT) CLOCK_SRAM_LAG_PS=$(CLOCK_SRAM_LAG_PS) \
+	  CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$$spef CLOCK_RC=$(call flow_variable,SET_RC_TCL) CLOCK_SKEW_MAX_PCT=$(CLOCK_SKEW_MAX_PCT) CLOCK_SRAM_LAG_PS=$(CLOCK_SRAM_LAG_PS) \
 	  openroad -exit -no_init scripts/clock_report.tcl > $(CLOCK_WORK)/$(corner).log 2>&1 || failed=1; \
 	  grep -E '^(FIGURE|MISS|FAIL|Clock report|Error)' $(CLOCK_WORK)/$(corner).log;) \
 	test $$failed -eq 0
@@ -145,3 +151,4 @@ clock-report:
 include eco/eco.mk
 include eco/function.mk
 include handoff/handoff.mk
+include grade/grade.mk
