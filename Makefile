@@ -17,13 +17,14 @@ SYNTH_SDC ?= $(FUNC_SDC)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one report shows all of them.
-CI_STEPS = model-test front-end production-bench place check-floorplan cell-report early equivalence
+CI_STEPS = model-test front-end production-bench place check-floorplan cell-report early equivalence \
+  grade-place grade-check-floorplan grade-pins grade-cells grade-early grade-equivalence
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step GRADE_PINS_BASE=$(PLACED_DEF); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -54,7 +55,8 @@ signoff-layout: final
 	signoff run signoff/fde.toml --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a layout that passes. The production
-# revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's.
+# revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's, and the speed grade's
+# (signoff-grade, grade/grade.mk) follows that.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
 FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
@@ -71,6 +73,8 @@ signoff: final
 	done; \
 	echo "== signoff-eco"; \
 	$(MAKE) --no-print-directory signoff-eco || { status=1; echo "signoff: signoff-eco failed"; }; \
+	echo "== signoff-grade"; \
+	$(MAKE) --no-print-directory signoff-grade || { status=1; echo "signoff: signoff-grade failed"; }; \
 	exit $$status
 
 # CHECKS ON THE PLACED DESIGN
@@ -150,5 +154,5 @@ clock-report:
 
 include eco/eco.mk
 include eco/function.mk
-include handoff/handoff.mk
 include grade/grade.mk
+include handoff/handoff.mk

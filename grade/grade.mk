@@ -1,5 +1,5 @@
-.PHONY: grade-synth grade-place grade-timing grade-final grade-early grade-floorplan grade-pins \
-  grade-cells grade-clocks grade-scan-shift grade-x-check grade-checks grade-picture signoff-grade grade-front-end
+.PHONY: grade-synth grade-place grade-timing grade-final grade-early grade-check-floorplan grade-pins \
+  grade-equivalence grade-cells grade-clocks grade-scan-shift grade-x-check grade-picture signoff-grade
 
 # SPEED GRADE
 # The production revision's function laid out anew for 0.8 ns, in the released outline and
@@ -44,10 +44,51 @@ endpoint-classes:
 	CLASS_COUNT=$(ENDPOINT_COUNT) CLASS_LIST=$(ENDPOINT_LIST) \
 	openroad -exit -no_init -threads 4 scripts/endpoint_classes.tcl | grep -E '^(Endpoint|CLASS|FIGURE|FAIL|Error)'
 
-# OUTLINE AND PINS
-# The grade drops into the released slot: its die and pins must be the base layout's.
-GRADE_PINS_DEF ?= $(GRADE)/final.def
+# CHECKS OF THE PLACED OR FINAL LAYOUT
+# CI checks the placed grade against the placed base, sign-off the final layouts.
+GRADE_CHECKED_DEF ?= $(GRADE)/placed.def
+GRADE_PINS_BASE ?= $(FINAL_DEF)
 
+# The grade drops into the released slot: its die and pins must be the base layout's.
 grade-pins:
-	@for file in $(FINAL_DEF) $(GRADE_PINS_DEF); do test -f $$file || { echo "grade-pins: $$file is missing"; exit 1; }; done
-	PINS_BASE_DEF=$(FINAL_DEF) PINS_CANDIDATE_DEF=$(GRADE_PINS_DEF) tclsh scripts/pins_match.tcl
+	@for file in $(GRADE_PINS_BASE) $(GRADE_CHECKED_DEF); do test -f $$file || { echo "grade-pins: $$file is missing"; exit 1; }; done
+	PINS_BASE_DEF=$(GRADE_PINS_BASE) PINS_CANDIDATE_DEF=$(GRADE_CHECKED_DEF) tclsh scripts/pins_match.tcl
+
+grade-check-floorplan:
+	$(GRADE_MAKE) check-floorplan CHECKED_DEF=$(GRADE_CHECKED_DEF)
+
+grade-cells:
+	$(GRADE_MAKE) cell-report CHECKED_DEF=$(GRADE_CHECKED_DEF) CELL_NETLIST=$(GRADE)/synth.v
+
+grade-early: $(PRODUCTION)/sources.done
+	signoff run signoff/fde_1250.toml --early $(GRADE)/placed.def --out build/signoff/grade-early
+
+grade-equivalence:
+	$(GRADE_MAKE) equivalence
+
+# SIGN-OFF
+# The whole sign-off of the grade's final layout with the patched RTL and bench, then the own
+# checks, each run even after a failure.
+GRADE_FINAL_DEF := $(GRADE)/final.def
+GRADE_FINAL_NETLIST := $(GRADE)/final.v
+GRADE_PARASITICS ?= build/signoff/grade/parasitics
+GRADE_FINAL_CHECKS = grade-pins grade-check-floorplan grade-scan-shift grade-x-check grade-cells grade-clocks
+
+grade-scan-shift:
+	$(GRADE_MAKE) scan-shift CHECKED_DEF=$(GRADE_FINAL_DEF) CHECKED_NETLIST=$(GRADE_FINAL_NETLIST)
+
+grade-x-check: $(PRODUCTION)/sources.done
+	$(GRADE_MAKE) x-check
+	$(GRADE_MAKE) x-check-netlist X_NETLIST=$(GRADE_FINAL_NETLIST)
+
+grade-clocks:
+	$(GRADE_MAKE) clock-report CLOCK_DEF=$(GRADE_FINAL_DEF) CLOCK_PARASITICS=$(GRADE_PARASITICS)
+
+signoff-grade: grade-final $(PRODUCTION)/sources.done
+	@status=0; \
+	signoff run signoff/fde_1250.toml $(SIGNOFF_FLAGS) --out build/signoff/grade || status=1; \
+	for check in $(GRADE_FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check GRADE_CHECKED_DEF=$(GRADE_FINAL_DEF) || { status=1; echo "signoff-grade: $$check failed"; }; \
+	done; \
+	exit $$status
