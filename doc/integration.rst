@@ -7,7 +7,9 @@ with 13 SRAM macros, clocked by ``clk`` at 1.125 GHz and ``pclk`` at 200 MHz.
 It ships in two revisions: ``base`` for the engineering samples and
 ``production``, the ECO of the same layout under the production hold and
 transition limits, with a functional ECO of two registers on top. Pins,
-outline, power grid, macros and clock tree are the same in both.
+outline, power grid, macros and clock tree are the same in both. A third
+layout, ``grade``, is the production revision's function laid out anew for
+``clk`` at 1.25 GHz, in the same outline and pins.
 
 Telling the revisions apart
 ---------------------------
@@ -23,10 +25,46 @@ energies read before the clear for comparison instead. The ports, their
 timing and every other register are the same, so the chip's logic and its
 timing constraints need no change between the steppings.
 
+The speed grade reads 0x46444532 too: its registers are the production
+revision's, and ``ID`` does not tell the grades apart. The grades differ in
+their timing views only, so the chip's constraints, not its software, must
+know which grade a part carries.
+
+Speed grade
+-----------
+
+The grade drops into the production revision's slot: the outline, every pin
+(name, layer, shape and place), the supply pins and the macros' places are
+the same, and so are the registers and the ports' protocols. What changes at
+the chip is timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - production
+     - speed grade
+   * - ``clk`` period
+     - 888.8 ps
+     - 800 ps
+   * - spectra, soft symbols and other ``clk`` ports, in and out
+     - 356 ps
+     - 320 ps
+   * - coefficients in
+     - 400 ps
+     - 360 ps
+   * - APB, ``pclk``, scan shift
+     - as production
+     - as production
+
+The budgets count from the mean clock arrival at the slice's registers, as
+for the revisions. The grade's own tree, insertion delay and power are in
+the table below Clocks and resets and under Supply.
+
 Hand-off views
 --------------
 
-``make handoff REVISION=base`` (or ``production``) builds the views from the
+``make handoff REVISION=base`` (or ``production``, or ``grade``) builds the views from the
 revision's final layout into ``build/handoff/REVISION/`` and then runs
 ``make handoff-check`` on them. None of them is kept in the repository.
 

@@ -217,7 +217,8 @@ not used.
    * - 0x000
      - ``ID``
      - RO
-     - 0x46444531 in the base revision, 0x46444532 in the production revision
+     - 0x46444531 in the base revision, 0x46444532 in the production
+       revision and the speed grade
    * - 0x004
      - ``CONTROL``
      - W
@@ -287,8 +288,8 @@ not used.
      - pairs of the current set still to be accepted (0 to 256)
 
 The counters wrap modulo 2^32. ``STATUS`` is not cleared by ``CLEAR``. The
-error energies are cleared by it in the production revision only (see
-Revisions below). After ``rst_n`` the counters, error energies and
+error energies are cleared by it in the production revision and the speed
+grade only (see Revisions below). After ``rst_n`` the counters, error energies and
 ``LATENCY_MAX`` start at zero, and ``STATUS`` shows ``IDLE`` at 1 and every
 other field at 0 until the first load completes. Bits of ``STATUS`` that the
 table does not list read 0.
@@ -320,7 +321,10 @@ Revisions
 Two revisions of the slice ship from one RTL. The engineering samples carry
 the base layout. The production stepping carries the production revision, in
 which an ECO changes two registers. Ports, timing at the ports, every other
-register and the datapath are the same in both.
+register and the datapath are the same in both. The 1.25 GHz speed grade is
+the production revision's function in a layout of its own: its registers are
+the production revision's, and only its clock period and port budgets
+differ (specification, Speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -328,15 +332,19 @@ register and the datapath are the same in both.
    * - register
      - base
      - production
+     - speed grade
    * - ``ID``
      - 0x46444531
+     - 0x46444532
      - 0x46444532
    * - ``ERROR_P0S``, ``ERROR_P0W``, ``ERROR_C1``, ``ERROR_C2``
      - keep the last job's figure across ``CLEAR``
      - set to zero by ``CLEAR``, like the counters
+     - as production
 
-In the production revision an error energy reads zero from the ``clk`` edge
-at which a ``CLEAR`` acts until a job of its kind completes after that edge.
+In the production revision and the speed grade an error energy reads zero
+from the ``clk`` edge at which a ``CLEAR`` acts until a job of its kind
+completes after that edge.
 Software that clears, waits and reads can therefore tell a slice that
 completed no job of a kind since the clear from one that did.
 
@@ -344,7 +352,7 @@ An error energy takes its job's figure at one ``clk`` edge. For ``ERROR_C1``
 and ``ERROR_C2`` this is the third rising edge after the edge that samples the
 job's last soft symbol at the port. ``ERROR_P0S`` and ``ERROR_P0W`` have no
 port of their own, and follow the same rule inside. Requests that meet, in the
-production revision:
+production revision and the speed grade:
 
 - ``CLEAR`` and a job's completion at the same ``clk`` edge: the clear wins,
   the energy reads zero, and that job's figure is lost, as for the counters.

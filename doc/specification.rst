@@ -681,6 +681,68 @@ term, which the netlist already holds in both polarities. The word-0 decode of
 freeze and the same production figures hold, and the moved share is counted
 against the production layout of the first release.
 
+Speed grade
+-----------
+
+A third layout, the 1.25 GHz speed grade, carries the production revision's
+function at a 0.8 ns ``clk`` in the same outline and pins, so that it drops
+into the same slot of the chip. Its registers are the production revision's,
+``ID`` included, and only its timing views tell it apart. The engineering
+samples and the production revision are unchanged by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - production revision
+     - speed grade
+   * - ``clk`` period (SS, 5% OCV, 25 ps setup uncertainty)
+     - 888.8 ps
+     - 800 ps
+   * - ``pclk``, scan shift
+     - 5 ns, 10 ns
+     - 5 ns, 10 ns
+   * - hold uncertainty, max transition (clock nets included)
+     - 10 ps, 75 ps
+     - 10 ps, 75 ps
+   * - spectra in and out, soft symbols, other ``clk`` ports
+     - 356 ps
+     - 320 ps
+   * - coefficients in
+     - 400 ps
+     - 360 ps
+   * - APB, each way
+     - 2.5 ns
+     - 2.5 ns
+
+The port budgets keep the share of the spine cycle that the block has at
+1.125 GHz: 40% for spectra, soft symbols and the other ``clk`` ports, and
+45% for the coefficients, whose estimator sits farther down the spine. At the
+slow corner a stage has 800 ps less 25 ps of uncertainty and 5% derate, so
+about 660 ps of logic and wire after the clock-to-output. An SRAM read still
+fits, since every macro output goes straight into a flop.
+
+Timed under these constraints, the base layout misses by 53 ps, and all of its
+200 worst endpoints lie in the twiddle multipliers, the multiply array's
+complex multipliers, the W8 rotations and the butterflies; no SRAM path and no
+port is among them (run record ``runs/speed_grade_plan.rst``). The RTL
+therefore stays as it is, and the grade is laid out anew from the patched RTL
+with the base's flow and hooks, changed only in what the constraints drive:
+
+- synthesis maps against 0.8 ns, which gives deeper sizing on the arithmetic
+  cones for about the same cell count;
+- the floorplan, macro row, channels, pins and power grid are the base's, so
+  the outline and pins come out as released (``make grade-pins`` compares them
+  with the base layout);
+- placement, the clock tree and repair run against 0.8 ns and the production
+  hold and transition figures, with the base's margins (10 ps of setup and
+  hold margin, slew repair aimed at 60 ps);
+- the share of SLVT cells may rise within the 35% limit, since repair takes
+  SLVT where the arithmetic paths need it.
+
+The grade has its own build folder (``build/grade``), its own flow variant and
+sign-off configuration (``fde_1250``), and its own hand-off views.
+
 Verification
 ------------
 

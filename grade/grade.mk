@@ -11,6 +11,16 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) FLOW_VARIANT=$(GRADE_VA
   FLOW_CONFIG=$(CURDIR)/grade/config.mk RTL_FILES="$(PRODUCTION_RTL_FILES)" \
   FUNC_SDC=grade/func.sdc SHIFT_SDC=eco/shift.sdc
 
+# DESIGN DESCRIPTION
+# The production revision's, with clk at the grade's period; the testbench takes it in every run.
+GRADE_PERIOD_NS := 0.8
+GRADE_DESIGN := $(GRADE)/design.json
+
+$(GRADE_DESIGN): $(PRODUCTION)/sources.done grade/design.py
+	mkdir -p $(GRADE)
+	python3 grade/design.py $(PRODUCTION_DESIGN) $(GRADE_PERIOD_NS) > $@.tmp
+	mv $@.tmp $@
+
 grade-synth grade-place grade-timing grade-final: $(PRODUCTION)/sources.done
 
 grade-synth:
@@ -60,7 +70,7 @@ grade-check-floorplan:
 grade-cells:
 	$(GRADE_MAKE) cell-report CHECKED_DEF=$(GRADE_CHECKED_DEF) CELL_NETLIST=$(GRADE)/synth.v
 
-grade-early: $(PRODUCTION)/sources.done
+grade-early: $(GRADE_DESIGN)
 	signoff run signoff/fde_1250.toml --early $(GRADE)/placed.def --out build/signoff/grade-early
 
 grade-equivalence:
@@ -84,7 +94,7 @@ grade-x-check: $(PRODUCTION)/sources.done
 grade-clocks:
 	$(GRADE_MAKE) clock-report CLOCK_DEF=$(GRADE_FINAL_DEF) CLOCK_PARASITICS=$(GRADE_PARASITICS)
 
-signoff-grade: grade-final $(PRODUCTION)/sources.done
+signoff-grade: grade-final $(GRADE_DESIGN)
 	@status=0; \
 	signoff run signoff/fde_1250.toml $(SIGNOFF_FLAGS) --out build/signoff/grade || status=1; \
 	for check in $(GRADE_FINAL_CHECKS); do \

@@ -1,7 +1,7 @@
 include = "signoff/fde_1250.limits.toml"
-# The production revision's RTL and testbench: the frozen ones with the patches of eco/ applied
-# (make production-sources).
-design = "build/production/design.json"
+# The production revision's RTL and testbench (the frozen ones with the patches of eco/ applied),
+# with clk at 0.8 ns in every testbench run (grade/design.py).
+design = "build/grade/design.json"
 # Tool time-outs doubled: this run follows the two others on the same machine.
 patience = 2
 
