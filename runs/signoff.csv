@@ -22,6 +22,29 @@ fde,setup_slack_ns,0.035384
 fde,synth_cells,60228
 fde,timed_endpoints,52002
 fde,wire_length_um,392114
+fde_1250,bench_boundary_cost_cycles,2445
+fde_1250,bench_boundary_cost_cycles_2618,2095
+fde_1250,bench_boundary_cost_cycles_3000,1437
+fde_1250,bench_boundary_cost_cycles_5000,0
+fde_1250,bench_boundary_interval_cycles,4493
+fde_1250,bench_cycles_per_pair,2048
+fde_1250,bench_idle_hold_cycles,0
+fde_1250,bench_last_beat_wait_cycles,0
+fde_1250,bench_latency_cycles,4164
+fde_1250,bench_periodic_hold_cycles,0
+fde_1250,cell_area_um2,12156.6
+fde_1250,core_area_um2,39651.2
+fde_1250,die_area_um2,40800.8
+fde_1250,excepted_endpoints,1308
+fde_1250,exceptions,16
+fde_1250,hold_slack_ns,0.007658
+fde_1250,max_delays_ns,15.8
+fde_1250,period_ns,0.8
+fde_1250,power_mw,143.162
+fde_1250,setup_slack_ns,0.025251
+fde_1250,synth_cells,60095
+fde_1250,timed_endpoints,52002
+fde_1250,wire_length_um,394788
 fde_eco,bench_boundary_cost_cycles,2445
 fde_eco,bench_boundary_cost_cycles_2618,2095
 fde_eco,bench_boundary_cost_cycles_3000,1437
