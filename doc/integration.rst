@@ -59,7 +59,10 @@ the chip is timing.
 
 The budgets count from the mean clock arrival at the slice's registers, as
 for the revisions. The grade's own tree, insertion delay and power are in
-the table below Clocks and resets and under Supply.
+the table under Clocks and resets and under Supply. Its timing models
+(``make handoff REVISION=grade``) are written at its own constraints, so
+their minimum period for ``clk`` is 775 ps, and the chip must time a grade
+part with the grade's views.
 
 Hand-off views
 --------------
@@ -292,6 +295,9 @@ vertical M9 straps cross them.
   rail at 128 mW, at the typical corner's 0.7 V. The drop of the chip's grid
   up to the feed points adds to it, so the chip keeps its own share within
   the rest of the 2% limit.
+- The speed grade keeps the same grid and feed points. At 1.25 GHz it draws
+  143 mW in the same workload, and its own drop is 8.8 mV (1.25%) on VDD and
+  7.7 mV (1.11%) on VSS (sign-off of the grade, estimate).
 - The SRAMs' supplies are M4 bars inside the block, joined to its grid. They
   need no connection from the chip.
 
@@ -314,8 +320,9 @@ Each clock has its own tree from its pin. The port budgets count from the
 mean clock arrival at the slice's registers, so the chip's registers at the
 other end of a port must be clocked at that time, which is later than the
 slice's clock pin by the insertion delay below. The timing models carry the
-insertion delay as their clock tree paths (base revision, ideal slew at the
-pin). The mean arrival is sign-off's, with a BUFx4 driving the pin.
+insertion delay as their clock tree paths (base revision and speed grade,
+ideal slew at the pin). The mean arrival is sign-off's, with a BUFx4 driving
+the pin.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +348,20 @@ pin). The mean arrival is sign-off's, with a BUFx4 driving the pin.
      - 153 ps, 96 ps
      - 86 ps
      - 10.4 fF
+   * - ``clk``, speed grade
+     - 800 ps
+     - 275 to 337 ps
+     - 168 to 216 ps
+     - 294 ps, 178 ps
+     - 73 ps
+     - 4.2 fF
+   * - ``pclk``, speed grade
+     - 5 ns
+     - 155 to 169 ps
+     - 97 to 106 ps
+     - 176 ps, 107 ps
+     - 62 ps
+     - 10.1 fF
 
 Estimator and spine
 -------------------

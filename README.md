@@ -114,9 +114,10 @@ rtl check pairs the sequencer's job-queue index bits only through
 | `constraints/` | `func.sdc` and `shift.sdc` of the base |
 | `flow/` | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree |
 | `eco/` | the production revision: timing ECO, functional ECO, their constraints and the RTL and bench patches |
+| `grade/` | the 1.25 GHz speed grade: its constraints, flow settings, design description and make targets |
 | `handoff/` | scripts that write and check the hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and the speed grade, and the locked limits |
 | `scripts/` | the project's own checks |
 | `runs/` | run records and pictures |
 
@@ -135,7 +136,11 @@ the patched testbench of the production revision on the patched RTL
 (`make production-bench`, so that the patches cannot go stale), synthesis
 and the flow through global placement, the floorplan and scan check, the
 cell report on the placed DEF, the early sign-off run on the placed DEF and
-the equivalence proof, and ends with a line `ci: N passed, N failed`.
+the equivalence proof, then the same for the speed grade (its synthesis and
+placement, the floorplan check, its pins and outline against the base's
+placed DEF, the cell report, `signoff run signoff/fde_1250.toml --early` on
+its placed DEF and its equivalence proof), and ends with a line
+`ci: N passed, N failed`.
 
 `make signoff` rebuilds the base from synthesis to GDS, runs the whole
 `signoff run signoff/fde.toml` and the project's own checks (floorplan, scan
@@ -147,13 +152,20 @@ the functional ECO on the timing ECO's database) and runs
 functional ECO's layout, the timing ECO's equivalence with the base and its
 cells moved and macros and grid, and the functional ECO's own checks (scope
 proof, cells moved, macros and grid unchanged, cell report, clock report,
-scan shift, four-state checks). `SIGNOFF_FLAGS=--record` renews
+scan shift, four-state checks). Last it builds the speed grade from the
+patched RTL to GDS and runs `make signoff-grade`: the whole
+`signoff run signoff/fde_1250.toml`, with the patched bench at 0.8 ns, and
+the own checks on the grade's final layout (pins and outline against the
+base layout, floorplan, scan shift, four-state checks, cell report, clock
+report). `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 
-`make handoff REVISION=base` (or `production`) builds the hand-off views of a
-revision from its final layout into `build/handoff/REVISION/`: GDS, LEF
-abstract, Liberty at SS and FF, netlist, SPEF per corner and the SDC of both
-modes, and checks them (`make handoff-check`); `make handoff-all` builds both.
+`make handoff REVISION=base` (or `production`, or `grade`) builds the
+hand-off views of a revision from its final layout into
+`build/handoff/REVISION/`: GDS, LEF abstract, Liberty at SS and FF, netlist,
+SPEF per corner and the SDC of both modes, and checks them
+(`make handoff-check`); `make handoff-all` builds all three. The grade's
+Liberty is written at its own 0.8 ns constraints.
 doc/integration.rst describes them. Nothing built is committed.
 
 Other targets: `make synth`, `make place`, `make route`, `make final`,
@@ -163,4 +175,7 @@ Other targets: `make synth`, `make place`, `make route`, `make final`,
 `make function-checks`, `make function-picture`, `make production-sources`,
 `make production-synth`, `make scan-shift`, `make x-check`, `make cell-report`,
 `make clock-report`, `make eco-checks`, `make eco-margin`, `make eco-classes`,
-`make handoff-views`, `make handoff-check`.
+`make handoff-views`, `make handoff-check`, `make grade-synth`,
+`make grade-place`, `make grade-final`, `make grade-timing`,
+`make grade-picture`, `make grade-pins`, `make grade-cells`,
+`make grade-clocks`, `make endpoint-classes`.
