@@ -101,7 +101,10 @@ only a clock-gate enable and an assertion (tb/README.rst); bench phases are samp
 `CLEAR` meet is checked on `ERROR_C1` alone, since no port shows when the
 other energies take their figures (tb/README.rst, Production revision); the
 rtl check pairs the sequencer's job-queue index bits only through
-`[[retimed]]`, which the equivalence proof covers.
+`[[retimed]]`, which the equivalence proof covers. The speed grade leaves
++7.7 ps of hold at FF and its worst transition at 70.7 ps of 75, and its
+bench and mutants are the production revision's, run at 0.8 ns
+(tb/README.rst, Speed grade).
 
 ## Layout of the repository
 
