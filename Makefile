@@ -18,7 +18,7 @@ SYNTH_SDC ?= $(FUNC_SDC)
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one report shows all of them.
 CI_STEPS = model-test front-end production-bench place check-floorplan cell-report early equivalence \
-  grade-place grade-check-floorplan grade-pins grade-cells grade-early grade-equivalence
+  grade-bench grade-place grade-check-floorplan grade-pins grade-cells grade-early grade-equivalence
 
 ci:
 	@passed=0; failed=0; \

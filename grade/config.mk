@@ -1,5 +1,6 @@
-# The 1.25 GHz grade takes the base's floorplan, grid, scan and tree hooks unchanged, and differs
-# in its constraints and in the settings below.
+# The 1.25 GHz grade takes the base's hooks and settings unchanged and differs in its
+# constraints alone. The base's repair margins stand: 10 ps of setup and hold margin, here over
+# 10 ps of hold uncertainty, and slew repair at 20% under the limit, here 60 ps.
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 
 # CONSTRAINTS

@@ -1,4 +1,4 @@
-.PHONY: grade-synth grade-place grade-timing grade-final grade-early grade-check-floorplan grade-pins \
+.PHONY: grade-synth grade-place grade-timing grade-final grade-early grade-bench grade-check-floorplan grade-pins \
   grade-equivalence grade-cells grade-clocks grade-scan-shift grade-x-check grade-picture signoff-grade
 
 # SPEED GRADE
@@ -34,6 +34,19 @@ grade-timing:
 
 grade-final:
 	$(GRADE_MAKE) final
+
+# The hand-off views name the grade's final files. Their own make decides whether they are up to
+# date, so the rule always hands over to it; inside that make the flow's own rules stand.
+GRADE_FINAL_DEF := $(GRADE)/final.def
+GRADE_FINAL_NETLIST := $(GRADE)/final.v
+GRADE_FINAL_GDS := $(GRADE)/final.gds
+GRADE_FINAL_DB := $(FLOW_WORK)/results/asap7/fde/$(GRADE_VARIANT)/6_final.odb
+
+ifneq ($(BUILD),$(GRADE))
+.PHONY: grade-always
+$(GRADE_FINAL_DEF) $(GRADE_FINAL_NETLIST) $(GRADE_FINAL_GDS) $(GRADE_FINAL_DB) &: grade-always $(PRODUCTION)/sources.done
+	$(GRADE_MAKE) final
+endif
 
 grade-picture:
 	$(GRADE_MAKE) final-picture FINAL_PICTURE=runs/layout_grade.png
@@ -73,14 +86,16 @@ grade-cells:
 grade-early: $(GRADE_DESIGN)
 	signoff run signoff/fde_1250.toml --early $(GRADE)/placed.def --out build/signoff/grade-early
 
+# The locked bench on the patched RTL at the grade's period, every run.
+grade-bench: $(GRADE_DESIGN)
+	signoff run signoff/fde_1250.toml --only design,bench --out build/signoff/grade-bench
+
 grade-equivalence:
 	$(GRADE_MAKE) equivalence
 
 # SIGN-OFF
 # The whole sign-off of the grade's final layout with the patched RTL and bench, then the own
 # checks, each run even after a failure.
-GRADE_FINAL_DEF := $(GRADE)/final.def
-GRADE_FINAL_NETLIST := $(GRADE)/final.v
 GRADE_PARASITICS ?= build/signoff/grade/parasitics
 GRADE_FINAL_CHECKS = grade-pins grade-check-floorplan grade-scan-shift grade-x-check grade-cells grade-clocks
 

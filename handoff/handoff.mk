@@ -17,11 +17,11 @@ HANDOFF_GDS_production = $(FUNCTION_GDS)
 HANDOFF_SDC_func_production = eco/func.sdc
 HANDOFF_SDC_shift_production = eco/shift.sdc
 
-# The speed grade's layout is built by its own make (grade/grade.mk), which handoff-all calls first.
-HANDOFF_DB_grade = $(FLOW_WORK)/results/asap7/fde/$(GRADE_VARIANT)/6_final.odb
+# The speed grade's layout is built by its own make (grade/grade.mk).
+HANDOFF_DB_grade = $(GRADE_FINAL_DB)
 HANDOFF_DEF_grade = $(GRADE_FINAL_DEF)
 HANDOFF_NETLIST_grade = $(GRADE_FINAL_NETLIST)
-HANDOFF_GDS_grade = $(GRADE)/final.gds
+HANDOFF_GDS_grade = $(GRADE_FINAL_GDS)
 HANDOFF_SDC_func_grade = grade/func.sdc
 HANDOFF_SDC_shift_grade = eco/shift.sdc
 
@@ -133,5 +133,4 @@ handoff-check:
 handoff-all:
 	$(MAKE) --no-print-directory handoff REVISION=base
 	$(MAKE) --no-print-directory handoff REVISION=production
-	$(MAKE) --no-print-directory grade-final
 	$(MAKE) --no-print-directory handoff REVISION=grade
