@@ -27,16 +27,18 @@ timing constraints need no change between the steppings.
 
 The speed grade reads 0x46444532 too: its registers are the production
 revision's, and ``ID`` does not tell the grades apart. The grades differ in
-their timing views only, so the chip's constraints, not its software, must
-know which grade a part carries.
+their layouts and timing views, so the chip's build and constraints, not its
+software, must know which grade a part carries.
 
 Speed grade
 -----------
 
-The grade drops into the production revision's slot: the outline, every pin
-(name, layer, shape and place), the supply pins and the macros' places are
-the same, and so are the registers and the ports' protocols. What changes at
-the chip is timing.
+The grade drops into the production revision's slot: the outline and every
+pin (name, layer, shape and place), the supply pins included, are the same,
+and so are the registers and the ports' protocols. The macros stand where
+they stand in the base, since the grade runs the same macro script, but no
+check holds them there. What changes at the chip is the merged GDS, which
+must be the grade's own, and timing.
 
 .. list-table::
    :header-rows: 1

@@ -687,8 +687,9 @@ Speed grade
 A third layout, the 1.25 GHz speed grade, carries the production revision's
 function at a 0.8 ns ``clk`` in the same outline and pins, so that it drops
 into the same slot of the chip. Its registers are the production revision's,
-``ID`` included, and only its timing views tell it apart. The engineering
-samples and the production revision are unchanged by it.
+``ID`` included, so software cannot tell it apart. Its cells and wiring are
+its own, so it has its own GDS, netlist, parasitics and timing views. The
+engineering samples and the production revision are unchanged by it.
 
 .. list-table::
    :header-rows: 1
@@ -722,22 +723,22 @@ slow corner a stage has 800 ps less 25 ps of uncertainty and 5% derate, so
 about 660 ps of logic and wire after the clock-to-output. An SRAM read still
 fits, since every macro output goes straight into a flop.
 
-Timed under these constraints, the base layout misses by 53 ps, and all of its
-200 worst endpoints lie in the twiddle multipliers, the multiply array's
-complex multipliers, the W8 rotations and the butterflies; no SRAM path and no
-port is among them (run record ``runs/speed_grade_plan.rst``). The RTL
+Timed under these constraints, the base layout misses by 53 ps. Of its 200
+worst endpoints, 195 lie in the twiddle multipliers, the multiply array's
+complex multipliers, the W8 rotations and the butterflies, and the other five
+in the slicer and the sequencer. No SRAM path and no port is among them (run
+record "Speed grade at 0.8 ns: what limits it, and the plan"). The RTL
 therefore stays as it is, and the grade is laid out anew from the patched RTL
-with the base's flow and hooks, changed only in what the constraints drive:
+with the base's flow and hooks. Only what the constraints drive changes:
 
-- synthesis maps against 0.8 ns, which gives deeper sizing on the arithmetic
-  cones for about the same cell count;
-- the floorplan, macro row, channels, pins and power grid are the base's, so
-  the outline and pins come out as released (``make grade-pins`` compares them
-  with the base layout);
-- placement, the clock tree and repair run against 0.8 ns and the production
+- Synthesis maps against 0.8 ns, with about the same cell count.
+- The floorplan, macro row, channels, pins and power grid are the base's, so
+  the outline and pins come out as released. ``make grade-pins`` compares
+  them with the base layout that ``make`` rebuilds from the frozen scripts.
+- Placement, the clock tree and repair run against 0.8 ns and the production
   hold and transition figures, with the base's margins (10 ps of setup and
-  hold margin, slew repair aimed at 60 ps);
-- the share of SLVT cells may rise within the 35% limit, since repair takes
+  hold margin, slew repair aimed at 60 ps).
+- The share of SLVT cells may rise within the 35% limit, since repair takes
   SLVT where the arithmetic paths need it.
 
 The grade has its own build folder (``build/grade``), its own flow variant and

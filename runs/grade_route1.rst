@@ -1,11 +1,13 @@
 Speed grade, route 1: the first layout at 0.8 ns
 =================================================
 
-The first attempt followed the plan (``runs/speed_grade_plan.rst``) with no
-change to the RTL, the hooks or the margins: the patched RTL synthesized
-against ``grade/func.sdc``, the base's floorplan, macro row, pins and grid,
-and the base's tree and repair settings under the grade's constraints. It met
-0.8 ns at every stage, so it was routed and signed off.
+The first attempt followed the plan ("Speed grade at 0.8 ns: what limits it,
+and the plan") with no change to the RTL, the hooks or the margins: the
+patched RTL synthesized against ``grade/func.sdc``, the base's floorplan,
+macro row, pins and grid, and the base's tree and repair settings under the
+grade's constraints. Synthesis estimated a miss, but placement met 0.8 ns and
+every stage after it kept the margin, so the layout was routed and signed
+off.
 
 Stages
 ------
@@ -47,8 +49,8 @@ none after the fourth pass). Detailed routing left no violation.
 Sign-off
 --------
 
-``make signoff-grade`` on this layout, with the patched bench at 0.8 ns in
-every run (``build/grade/design.json``), passed every check but three::
+The first ``make signoff-grade`` on this layout took the production
+revision's design description and passed every check but three::
 
     PASS  slack        45 of 45 items passed
     PASS  electrical   13 of 13 items passed
@@ -59,14 +61,27 @@ every run (``build/grade/design.json``), passed every check but three::
             error run: runs/signoff.csv has no row for fde_1250
     figures: ... period_ns=0.8 setup_slack_ns=0.025251 hold_slack_ns=0.007658
 
-The power check needs the workload at the grade's period, and the first run
-took the production revision's design description, in which ``clk`` is
-0.8888 ns. The grade now has a description of its own, written by
-``grade/design.py``, with ``clk`` at 0.8 ns and ``+period_ns=0.8`` on every
-bench run, so the whole locked bench runs at the grade's clock (it passed, 16
-of 16, with 2,048 cycles a pair and 4,164 cycles of latency in the workload).
-The record check needs the grade's row in ``runs/signoff.csv``, written by a
-run with ``--record``.
+The power check needs the workload at the grade's period, and the production
+revision's description has ``clk`` at 0.8888 ns. The drop check needs the
+workload's power, so it could not run. The grade now has a description of its
+own, written by ``grade/design.py``, with ``clk`` at 0.8 ns and
+``+period_ns=0.8`` on every bench run, so all twelve runs of the locked bench
+run at the grade's clock (2,048 cycles a pair and 4,164 cycles of latency in
+the workload). The record check needs the grade's rows in
+``runs/signoff.csv``, written by a run with ``--record``.
+
+The second run, ``make signoff-grade SIGNOFF_FLAGS=--record`` on the same
+layout with the grade's description, passed::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    figures: ... power_mw=143.16 period_ns=0.8 setup_slack_ns=0.025251 hold_slack_ns=0.007658
+    SIGNOFF PASS fde_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The workload draws 143.2 mW at TT, and the static drop is 1.25% on VDD and
+1.11% on VSS.
 
 Every own check passed on this layout: pins and outline against the base
 layout (341 pins, no change), the floorplan check, scan shift through all 16
@@ -123,11 +138,13 @@ The worst setup endpoints moved from the multipliers to the butterflies
     CLASS sequencer / control                    18 endpoints, worst    34.5 ps
     CLASS slicer / slicer logic                   1 endpoints, worst    40.9 ps
 
-The worst path runs from a W512 twiddle multiplier's result register into the
-next butterfly's feedback register in the forward transform. The worst hold
+The worst path runs from the W32 twiddle multiplier's result register into
+the next butterfly's feedback register in the forward transform
+(``u_fxform.g_twiddle[0].result[16]`` to ``g_butterfly[2].feedback[31]``). The worst hold
 (+7.7 ps at FF) is a scan path between two partial-product registers of a
 twiddle multiplier.
 
-The layout came out identical, DEF for DEF, when the grade was built again
-from synthesis with eight threads at every stage, where the first build had
-placed with six. The routed layout is pictured in ``runs/layout_grade.png``.
+The first build placed with six threads and ran the later stages with eight.
+Built again from synthesis with eight threads at every stage, the final DEF
+was byte for byte the same (``cmp`` of the two files). The routed layout is
+pictured in ``runs/layout_grade.png``.

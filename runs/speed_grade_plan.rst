@@ -13,8 +13,8 @@ What limits 0.8 ns
 ------------------
 
 Route 8 misses 0.8 ns by 53.4 ps at SS, which is its +35.4 ps at 888.8 ps less
-the 88.8 ps that the period loses. Every one of the 200 worst endpoints lies in
-the arithmetic pipelines::
+the 88.8 ps that the period loses. Of the 200 worst endpoints, 195 lie in the
+arithmetic pipelines and five in the slicer and the sequencer::
 
     Endpoint classes: the 200 worst setup endpoints of final.def at func.sdc
     CLASS transform / twiddle multiplier        99 endpoints, worst   -53.4 ps
@@ -25,7 +25,7 @@ the arithmetic pipelines::
     CLASS sequencer / control                    1 endpoints, worst   -30.6 ps
 
 The worst path runs from a twiddle factor register of the forward transform's
-W512 multiplier into one of its partial-product registers
+W128 multiplier into one of its partial-product registers
 (``u_fxform.g_twiddle[1].factor_1[9]`` to ``product_rr_high[22]``), the next
 from the decision register of the multiply array into the cancellation
 product (``u_mul_array.s_im[0]`` to ``xs_im[23]``). No SRAM read, no SRAM

@@ -76,7 +76,7 @@ figures are estimates.
 | ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | - (laid out anew) | `make eco-moved`, `make function-moved`, frozen |
 | ECO: tree, macros, pins, grid | frozen | - | unchanged | - | frozen, `make eco-unchanged` |
 | clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.8 ps; 13 to 30 ps (SS) | 21.6 ps; 2 to 23 ps (SS) | `make clock-report`, `make grade-clocks` |
-| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | 60,108 synthesized, 97,865 placed | size, placement |
+| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | 60,095 synthesized, 97,865 placed | size, placement |
 | coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench at 0.8 ns: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
 | power, workload at TT (estimate) | none | 130.8 mW | 130.8 mW | 143.2 mW at 1.25 GHz | power |
 
@@ -103,8 +103,8 @@ other energies take their figures (tb/README.rst, Production revision); the
 rtl check pairs the sequencer's job-queue index bits only through
 `[[retimed]]`, which the equivalence proof covers. The speed grade leaves
 +7.7 ps of hold at FF and its worst transition at 70.7 ps of 75, and its
-bench and mutants are the production revision's, run at 0.8 ns
-(tb/README.rst, Speed grade).
+bench and mutants are the production revision's, run at 0.8 ns (testbench
+notes, Speed grade).
 
 ## Layout of the repository
 
