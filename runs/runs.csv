@@ -17,3 +17,6 @@ release 1.1 base clean checkout,release_1_1.rst,GDS and whole sign-off: SIGNOFF 
 release 1.1 production clean checkout,release_1_1.rst,timing and functional ECOs to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.6,0,0,59.46,11425,3.0,10.5,15.3,305,1.14 (sign-off)
 route 8 under the speed grade's constraints,speed_grade_plan.rst,timing of the released layout at 0.8 ns,own report on release 1.1's sign-off parasitics,-53.4,,,,,,59.46,11423,3.0,10.5,,,
 grade route 1,grade_route1.rst,GDS and whole sign-off: SIGNOFF PASS on the second run (the first took the workload at the production period),sign-off (speed-grade constraints),+25.3,0,+23.8,+7.7,0,0,61.31,12157,2.4,13.9,21.6 (clock report; route 8 reads 13.9 there),330.8 (clock report; route 8 reads 336.8 there),1.25 (sign-off)
+release 1.2 base clean checkout,release_1_2.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.2 production clean checkout,release_1_2.rst,timing and functional ECOs to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.6,0,0,59.46,11425,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.2 speed grade clean checkout,release_1_2.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (speed-grade constraints),+25.3,0,+23.8,+7.7,0,0,61.31,12157,2.4,13.9,21.6 (clock report),330.8 (clock report),1.25 (sign-off)

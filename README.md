@@ -23,6 +23,26 @@ Production revision (timing and functional ECOs of the base):
 
 ![Routed production layout](runs/layout_production.png)
 
+## Release 1.2
+
+Release 1.2 is commit 12fe3c3. `make signoff SIGNOFF_FLAGS=--release` ran once
+on a clean checkout of that commit, beside the lock folder and with an empty
+HOME, in 67 minutes, and then `make handoff-all` in the same clone
+(runs/release_1_2.rst).
+
+- Base and production: **SIGNOFF PASS fde** (29 checks passed) and
+  **SIGNOFF PASS fde_eco** (30 checks passed), with the release bars, at
+  release 1.1's figures, and every own check of both passed.
+- Speed grade (the production revision's function at 1.25 GHz):
+  **SIGNOFF PASS fde_1250** (29 checks passed), with the release bars, on
+  its own layout with the patched RTL and the locked bench at 0.8 ns. Its own
+  checks passed: pins and outline equal to the base layout's, floorplan,
+  scan shift, four-state checks on RTL and netlist, cell report, clock
+  report. It met 0.8 ns at its first attempt, with no RTL change
+  (runs/grade_route1.rst).
+- Hand-off views of all three were built and checked (`make handoff-all`).
+- `signoff/pending` is empty.
+
 ## Release 1.1
 
 Release 1.1 is commit 8d44e0d. `make signoff SIGNOFF_FLAGS=--release` ran once on
