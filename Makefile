@@ -155,4 +155,5 @@ clock-report:
 include eco/eco.mk
 include eco/function.mk
 include grade/grade.mk
+include lp/lp.mk
 include handoff/handoff.mk

@@ -1,0 +1,20 @@
+# The low-power stepping takes the base's hooks and settings and the production revision's
+# constraints, and adds spare cells after global placement. The base's repair margins stand:
+# 10 ps of setup and hold margin over the production stepping's 10 ps of hold uncertainty, and
+# slew repair at 20% under the 75 ps limit, here 60 ps.
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+# CONSTRAINTS
+export SDC_FILE = $(FDE_ROOT)/lp/flow.sdc
+export FDE_SDC = $(FDE_ROOT)/eco/func.sdc
+export FDE_SHIFT_SDC = $(FDE_ROOT)/eco/shift.sdc
+
+# SPARE CELLS
+# 10 by 6 groups of twelve cells and a tie cell, 780 cells, about 1% of the synthesized ones: gates of each
+# common function and two flops a group, in RVT for their leakage.
+export POST_GLOBAL_PLACE_TCL = $(FDE_FLOW)/spare_cells.tcl
+export FDE_SPARE_GROUPS = 10 6
+export FDE_SPARE_TIE = TIELOx1_ASAP7_75t_R
+export FDE_SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
