@@ -74,13 +74,14 @@ EQ_WORK = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
 
 # The reference holds x only where an index could pass the end of a table or of a three-entry
 # array, which no reachable state does, so synthesis may choose any value there (golden_x).
-equivalence: $(PLACED_DEF)
+# $(1): the reference's RTL files, $(2): the netlist, $(3): synthesis's stages of that netlist.
+define equivalence_job
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
 	$(SYNTHESIS) ref --top fde $(foreach lib,$(call flow_variable,SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	  -o $(EQ_WORK)/in/reference.v $(RTL_FILES)
+	  -o $(EQ_WORK)/in/reference.v $(1)
 	sed -E -e 's/^( *)output (.*)scan_out;/\1wire \2scan_out;/' -e '/^ *scan_out,$$/d' \
-	  $(PLACED_NETLIST) > $(EQ_WORK)/in/placed.v
-	cp -r $(SYNTH_STAGES) $(EQ_WORK)/in/stages
+	  $(2) > $(EQ_WORK)/in/placed.v
+	cp -r $(3) $(EQ_WORK)/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/placed.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: 'fde'" "verilog_design2_top: 'fde'" \
@@ -91,6 +92,17 @@ equivalence: $(PLACED_DEF)
 	  "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1200" \
 	  "report_json: report.json" "log_file: eqcheck.log" > $(EQ_WORK)/job.yaml
 	cd $(EQ_WORK) && $(EQUIVALENCE) --config job.yaml
+endef
+
+equivalence: $(PLACED_DEF)
+	$(call equivalence_job,$(RTL_FILES),$(PLACED_NETLIST),$(SYNTH_STAGES))
+
+# One RTL against another: the netlist synthesized from RTL_FILES against the reference
+# EQ_REFERENCE_FILES.
+EQ_REFERENCE_FILES ?= $(RTL_FILES)
+
+equivalence-rtl: $(SYNTH_NETLIST)
+	$(call equivalence_job,$(EQ_REFERENCE_FILES),$(SYNTH_NETLIST),$(SYNTH_STAGES))
 
 comma := ,
 space := $(subst ,, )
