@@ -38,7 +38,8 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_CONFIG)
 	$(ORFS) synth
 
 # A stage is redone when the content of its hooks changes, not their dates: each stage depends
-# on a stamp of their checksums, which is rewritten only when a checksum differs.
+# on a stamp of their checksums, which is rewritten only when a checksum differs. A variant's
+# own hooks are added by EXTRA_PLACE_HOOKS and EXTRA_CTS_HOOKS.
 stage_stamp = $(BUILD)/stamps/$(1).sha
 define stamp_rule
 $(call stage_stamp,$(1)): $(2)
@@ -47,9 +48,9 @@ $(call stage_stamp,$(1)): $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 PLACE_HOOKS = $(addprefix flow/,outline.tcl scan_replace.tcl macros.tcl channel_taps.tcl pdn.tcl \
-  scan_stitch.tcl pins.tcl test_inputs.tcl place_checks.tcl fastroute.tcl) $(FUNC_SDC)
+  scan_stitch.tcl pins.tcl test_inputs.tcl place_checks.tcl fastroute.tcl) $(FUNC_SDC) $(EXTRA_PLACE_HOOKS)
 $(eval $(call stamp_rule,place,$(PLACE_HOOKS)))
-$(eval $(call stamp_rule,cts,flow/cts_setup.tcl flow/cts_finish.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp_rule,cts,flow/cts_setup.tcl flow/cts_finish.tcl $(FUNC_SDC) $(SHIFT_SDC) $(EXTRA_CTS_HOOKS)))
 $(eval $(call stamp_rule,grt,flow/fastroute.tcl flow/route_gate.tcl))
 $(eval $(call stamp_rule,final,flow/final_rc.tcl flow/final_corners.tcl))
 
@@ -74,12 +75,13 @@ EQ_WORK = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
 
 # The reference holds x only where an index could pass the end of a table or of a three-entry
 # array, which no reachable state does, so synthesis may choose any value there (golden_x).
-# $(1): the reference's RTL files, $(2): the netlist, $(3): synthesis's stages of that netlist.
+# $(1): the reference's RTL files, $(2): the netlist, $(3): synthesis's stages of that netlist,
+# $(4): set where the netlist's scan outputs are stitched and are taken off both sides.
 define equivalence_job
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
-	$(SYNTHESIS) ref --top fde $(foreach lib,$(call flow_variable,SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top fde $(foreach lib,$(call flow_variable,SLOW_LIB_FILES),--lib $(lib)) $(if $(4),--remove-port scan_out) \
 	  -o $(EQ_WORK)/in/reference.v $(1)
-	sed -E -e 's/^( *)output (.*)scan_out;/\1wire \2scan_out;/' -e '/^ *scan_out,$$/d' \
+	$(if $(4),sed -E -e 's/^( *)output (.*)scan_out;/\1wire \2scan_out;/' -e '/^ *scan_out$(comma)$$/d',cat) \
 	  $(2) > $(EQ_WORK)/in/placed.v
 	cp -r $(3) $(EQ_WORK)/in/stages
 	printf '%s\n' \
@@ -95,10 +97,10 @@ define equivalence_job
 endef
 
 equivalence: $(PLACED_DEF)
-	$(call equivalence_job,$(RTL_FILES),$(PLACED_NETLIST),$(SYNTH_STAGES))
+	$(call equivalence_job,$(RTL_FILES),$(PLACED_NETLIST),$(SYNTH_STAGES),stitched)
 
-# One RTL against another: the netlist synthesized from RTL_FILES against the reference
-# EQ_REFERENCE_FILES.
+# One RTL against another: the netlist synthesized from RTL_FILES, whose scan outputs are
+# still tied low as in the RTL, against the reference EQ_REFERENCE_FILES.
 EQ_REFERENCE_FILES ?= $(RTL_FILES)
 
 equivalence-rtl: $(SYNTH_NETLIST)
