@@ -106,6 +106,10 @@ proc macro_latency {inst_name pins} {
 # leaf, on the branch buffer's input net, and each clock pin a buffer beside it. The wire up the
 # channel is a net of its own with light loads, no net of the tree reaches the macro, and the
 # macro is as many stages from the root as the leaf's registers.
+# Where the pre-tree hook of a variant has set a clock gate aside for a macro's pins
+# (::fde_macro_gates, from the gate's output net to the gate and the net of its clock input), the
+# gate is that macro's feed: it stands beside the branch buffer, with its clock input on the
+# branch buffer's input net, and the tree is searched below the gate's own clock net.
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 # The clock pins of one macro that came off one net share a feed.
 set macros {}
@@ -120,8 +124,15 @@ foreach key [dict keys $macros] {
   set inst [$block findInst $inst_name]
   set pins [dict get $macros $key]
   lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
-  set leaves [leaf_drivers $block [$block findNet $net_name]]
+  set gate ""
+  set tree_net $net_name
+  if {[info exists ::fde_macro_gates] && [dict exists $::fde_macro_gates $net_name]} {
+    lassign [dict get $::fde_macro_gates $net_name] gate_name tree_net
+    set gate [$block findInst $gate_name]
+  }
+  set leaves [leaf_drivers $block [$block findNet $tree_net]]
   if {![llength $leaves]} {
+    if {$gate ne ""} { [$gate findITerm CLK] connect [$block findNet $tree_net] }
     foreach pin_name $pins { [$inst findITerm $pin_name] connect [$block findNet $net_name] }
     continue
   }
@@ -143,8 +154,15 @@ foreach key [dict keys $macros] {
   if {$branch ne "NULL" && [is_tree_cell [$branch getInst]]} { set tap [$branch getInst] }
   lassign [$tap getLocation] x y
   set index [dict size $feeds]
-  set feed_net [add_clock_net $block "clknet_sram_feed_$index"]
-  add_buffer $block $sram_buffer "clkbuf_sram_feed_$index" [[input_pin $tap] getNet] $feed_net $x $y
+  if {$gate eq ""} {
+    set feed_net [add_clock_net $block "clknet_sram_feed_$index"]
+    add_buffer $block $sram_buffer "clkbuf_sram_feed_$index" [[input_pin $tap] getNet] $feed_net $x $y
+  } else {
+    set feed_net [$block findNet $net_name]
+    [$gate findITerm CLK] connect [[input_pin $tap] getNet]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
 
   # The pins sit on the macro's edge: their buffers go just outside it, in the channel.
   set box [$inst getBBox]

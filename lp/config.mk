@@ -18,3 +18,19 @@ export FDE_SPARE_TIE = TIELOx1_ASAP7_75t_R
 export FDE_SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
   NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
   AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+
+# CLOCK TREE
+# Each gate of a macro clock pin takes the place of that macro's feed buffer in the base's tree
+# (flow/gated_macro_clocks.tcl): beside the branch buffer nearest the macro, driving the wire up
+# the channel to the pin buffers, as many stages from the root as the registers. It is sized as
+# the base's BUFx8 feed.
+export PRE_CTS_TCL = $(FDE_FLOW)/gated_macro_clocks.tcl
+export FDE_MACRO_GATE = ICGx8DC_ASAP7_75t_R
+
+# ROUTING
+# With the stepping's clock gates and spare cells, the fifth of each layer's tracks that the base
+# keeps back left one gcell edge at the lower right corner of the first coefficient macro one
+# track short, where its read data leave for the capture registers below it (congestion report
+# of global route, attempt with the gates as feeds). The stepping keeps back 15%; usage stays
+# about 15%.
+export FDE_ROUTE_ADJUSTMENT = 0.15

@@ -1,5 +1,5 @@
-.PHONY: lp-sources lp-synth lp-place lp-timing lp-final lp-early lp-bench lp-check-floorplan lp-pins \
-  lp-equivalence lp-cells lp-clocks lp-scan-shift lp-x-check lp-picture lp-power lp-gate-check signoff-lp
+.PHONY: lp-sources lp-synth lp-place lp-timing lp-final lp-early lp-bench lp-check-floorplan lp-frozen \
+  lp-equivalence lp-cells lp-clocks lp-scan-shift lp-x-check lp-picture lp-power lp-gate-check lp-open-equivalence signoff-lp
 
 # LOW-POWER STEPPING
 # The production revision's function with the macros' clocks gated by their ports' enables,
@@ -17,7 +17,8 @@ LP_DESIGN := $(LP)/design.json
 # only in hold uncertainty and transition limit, which repair after placement meets.
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) FLOW_VARIANT=$(LP_VARIANT) \
   FLOW_CONFIG=$(CURDIR)/lp/config.mk RTL_FILES="$(LP_RTL_FILES)" \
-  FUNC_SDC=eco/func.sdc SHIFT_SDC=eco/shift.sdc SYNTH_SDC=constraints/func.sdc
+  FUNC_SDC=eco/func.sdc SHIFT_SDC=eco/shift.sdc SYNTH_SDC=constraints/func.sdc \
+  EXTRA_PLACE_HOOKS="lp/flow.sdc flow/spare_cells.tcl" EXTRA_CTS_HOOKS=flow/gated_macro_clocks.tcl
 
 lp-sources: $(LP)/sources.done
 
@@ -70,6 +71,12 @@ LP_CHECKED_DEF ?= $(LP)/placed.def
 lp-check-floorplan:
 	$(LP_MAKE) check-floorplan CHECKED_DEF=$(LP_CHECKED_DEF)
 
+# The stepping's die, core and pins against the base layout's, by sign-off's frozen check; CI
+# runs it on the two placed layouts.
+lp-frozen: $(LP_DESIGN)
+	signoff run signoff/fde_lp.toml --only frozen -D layout=$(LP)/placed -D pins_from=$(BUILD)/placed \
+	  --out build/signoff/lp-frozen
+
 lp-cells:
 	$(LP_MAKE) cell-report CHECKED_DEF=$(LP_CHECKED_DEF) CELL_NETLIST=$(LP)/synth.v
 
@@ -82,6 +89,47 @@ lp-bench: $(LP_DESIGN)
 
 lp-equivalence:
 	$(LP_MAKE) equivalence
+
+# GATE CHECKS
+# Two copies of the stepping's RTL. In the first, each new gate's enable is cut short by a cycle
+# (the first cycle of every enabled run is lost), and the locked bench must fail on the gates'
+# assertions. In the second, every new gate is held open, and equivalence must find that copy
+# equal to the production revision's RTL.
+LP_CUT := $(LP)/gate_cut
+LP_OPEN := $(LP)/gate_open
+LP_CUT_FOLDER := build/signoff/lp-gate-cut
+
+$(LP_CUT)/sources.done: $(LP)/sources.done
+	rm -rf $(LP_CUT) && mkdir -p $(LP_CUT)
+	cp -r $(LP)/rtl $(LP)/tb $(LP_CUT)/
+	sed -i -E 's/^( *)assign (gate_enable|read_gate_enable|write_gate_enable) = (chip_enable|read_enable|write_enable);/\1logic previous_\3;\n\1always_ff @(posedge clk) previous_\3 <= \3;\n\1assign \2 = \3 \& previous_\3;/' \
+	  $(LP_CUT)/rtl/fde_sram_1rw.sv $(LP_CUT)/rtl/fde_sram_1r1w.sv
+	test $$(cat $(LP_CUT)/rtl/fde_sram_1rw.sv $(LP_CUT)/rtl/fde_sram_1r1w.sv | grep -c '_enable & previous_') -eq 3
+	python3 lp/design.py design.json $(LP_CUT) > $(LP_CUT)/design.json
+	touch $@
+
+lp-gate-check: $(LP_CUT)/sources.done
+	@if signoff run signoff/fde_lp.toml --only design,bench -D design_file=$(LP_CUT)/design.json \
+	  --out $(LP_CUT_FOLDER) > $(LP_CUT)/signoff.log 2>&1; then \
+	  echo "lp-gate-check: the bench passed with every gate's enable cut short"; exit 1; fi
+	@runs=$$(grep -c 'fail run/' $(LP_CUT)/signoff.log); \
+	gates=$$(grep -c -E 'fail run/.*fde_sram_1r(w|1w)\.sv:[0-9]+: Assertion failed' $(LP_CUT)/signoff.log); \
+	grep -m3 'fail run/' $(LP_CUT)/signoff.log | cut -c1-160; \
+	if [ $$runs -eq 0 ] || [ $$runs -ne $$gates ]; then \
+	  echo "lp-gate-check: $$runs runs failed, $$gates of them at the gates' assertions"; exit 1; fi; \
+	echo "lp-gate-check: the gates' assertions caught the cut enable in $$gates runs"
+
+$(LP_OPEN)/sources.done: $(LP)/sources.done
+	rm -rf $(LP_OPEN) && mkdir -p $(LP_OPEN)
+	cp -r $(LP)/rtl $(LP_OPEN)/
+	sed -i -E 's/^(    |  )assign (gate_enable|read_gate_enable|write_gate_enable) = (chip_enable|read_enable|write_enable);/\1assign \2 = 1'"'"'b1;/' \
+	  $(LP_OPEN)/rtl/fde_sram_1rw.sv $(LP_OPEN)/rtl/fde_sram_1r1w.sv
+	test $$(grep -c "gate_enable = 1'b1;" $(LP_OPEN)/rtl/fde_sram_1rw.sv $(LP_OPEN)/rtl/fde_sram_1r1w.sv | awk -F: '{s+=$$2} END {print s}') -eq 5
+	touch $@
+
+lp-open-equivalence: $(LP_OPEN)/sources.done $(PRODUCTION)/sources.done
+	$(MAKE) --no-print-directory equivalence-rtl BUILD=$(LP_OPEN) RTL_FILES="$(addprefix $(LP_OPEN)/,$(RTL_FILES))" \
+	  EQ_REFERENCE_FILES="$(PRODUCTION_RTL_FILES)"
 
 # SIGN-OFF
 # The whole sign-off of the stepping's final layout with its RTL and the locked bench, then the

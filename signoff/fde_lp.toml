@@ -1,7 +1,7 @@
 include = "signoff/fde_lp.limits.toml"
 # The low-power stepping: the production revision's RTL with lp/power_rtl.patch applied, and the
-# production testbench (make lp-sources).
-design = "build/lp/design.json"
+# production testbench (make lp-sources). Another description is read with -D design_file=PATH.
+design = "$design_file"
 # Tool time-outs doubled: this run follows the others on the same machine.
 patience = 2
 
@@ -9,6 +9,7 @@ patience = 2
 # extension. The pins and outline are judged against the base's routed layout by default, or
 # against another with -D pins_from=PATH (CI: the placed base).
 [vars]
+design_file = "build/lp/design.json"
 layout = "build/lp/final"
 pins_from = "build/fde/final"
 
