@@ -18,13 +18,14 @@ SYNTH_SDC ?= $(FUNC_SDC)
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one report shows all of them.
 CI_STEPS = model-test front-end production-bench place check-floorplan cell-report early equivalence \
-  grade-bench grade-place grade-check-floorplan grade-pins grade-cells grade-early grade-equivalence
+  grade-bench grade-place grade-check-floorplan grade-frozen grade-cells grade-early grade-equivalence \
+  lp-bench lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step GRADE_PINS_BASE=$(PLACED_DEF); then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

@@ -733,8 +733,9 @@ with the base's flow and hooks. Only what the constraints drive changes:
 
 - Synthesis maps against 0.8 ns, with about the same cell count.
 - The floorplan, macro row, channels, pins and power grid are the base's, so
-  the outline and pins come out as released. ``make grade-pins`` compares
-  them with the base layout that ``make`` rebuilds from the frozen scripts.
+  the outline and pins come out as released. Sign-off's frozen check compares
+  them with the base layout that ``make`` rebuilds from the frozen scripts
+  (``make grade-frozen`` on the placed layouts).
 - Placement, the clock tree and repair run against 0.8 ns and the production
   hold and transition figures, with the base's margins (10 ps of setup and
   hold margin, slew repair aimed at 60 ps).

@@ -1,4 +1,4 @@
-.PHONY: grade-synth grade-place grade-timing grade-final grade-early grade-bench grade-check-floorplan grade-pins \
+.PHONY: grade-synth grade-place grade-timing grade-final grade-early grade-bench grade-check-floorplan grade-frozen \
   grade-equivalence grade-cells grade-clocks grade-scan-shift grade-x-check grade-picture signoff-grade
 
 # SPEED GRADE
@@ -70,12 +70,12 @@ endpoint-classes:
 # CHECKS OF THE PLACED OR FINAL LAYOUT
 # CI checks the placed grade against the placed base, sign-off the final layouts.
 GRADE_CHECKED_DEF ?= $(GRADE)/placed.def
-GRADE_PINS_BASE ?= $(FINAL_DEF)
 
-# The grade drops into the released slot: its die and pins must be the base layout's.
-grade-pins:
-	@for file in $(GRADE_PINS_BASE) $(GRADE_CHECKED_DEF); do test -f $$file || { echo "grade-pins: $$file is missing"; exit 1; }; done
-	PINS_BASE_DEF=$(GRADE_PINS_BASE) PINS_CANDIDATE_DEF=$(GRADE_CHECKED_DEF) tclsh scripts/pins_match.tcl
+# The grade drops into the released slot: sign-off's frozen check holds its die, core and pins
+# to the base layout's. CI runs it on the two placed layouts.
+grade-frozen: $(GRADE_DESIGN)
+	signoff run signoff/fde_1250.toml --only frozen -D layout=$(GRADE)/placed -D pins_from=$(BUILD)/placed \
+	  --out build/signoff/grade-frozen
 
 grade-check-floorplan:
 	$(GRADE_MAKE) check-floorplan CHECKED_DEF=$(GRADE_CHECKED_DEF)
@@ -97,7 +97,7 @@ grade-equivalence:
 # The whole sign-off of the grade's final layout with the patched RTL and bench, then the own
 # checks, each run even after a failure.
 GRADE_PARASITICS ?= build/signoff/grade/parasitics
-GRADE_FINAL_CHECKS = grade-pins grade-check-floorplan grade-scan-shift grade-x-check grade-cells grade-clocks
+GRADE_FINAL_CHECKS = grade-check-floorplan grade-scan-shift grade-x-check grade-cells grade-clocks
 
 grade-scan-shift:
 	$(GRADE_MAKE) scan-shift CHECKED_DEF=$(GRADE_FINAL_DEF) CHECKED_NETLIST=$(GRADE_FINAL_NETLIST)

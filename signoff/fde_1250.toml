@@ -6,8 +6,11 @@ design = "build/grade/design.json"
 patience = 2
 
 # The grade's own layout by default; another is read with -D layout=PATH, without the extension.
+# The pins and outline are judged against the base's routed layout by default, or against another
+# with -D pins_from=PATH (CI: the placed base).
 [vars]
 layout = "build/grade/final"
+pins_from = "build/fde/final"
 
 # The grade is synthesized anew from the patched RTL, and equivalence judges its layout against
 # that netlist.
@@ -15,6 +18,13 @@ layout = "build/grade/final"
 synth = "build/grade/synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# FROZEN
+# The grade drops into the released slot: its die, core and pins are the base layout's. Its
+# logic, placement and tree are new.
+[frozen]
+start = "$pins_from.def"
+keep = ["pins", "pin_order", "outline"]
 
 # POWER
 # The chip's M9 straps cross the block every 10.8 um, VDD and VSS in turn, and feed its M8

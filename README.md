@@ -86,10 +86,10 @@ figures are estimates.
 | max transition, clock nets included | 100 ps (base), 75 ps (production, grade) | met | met | met (worst 70.7 ps) | electrical |
 | SLVT cells | 35% at most | 10.5% | 10.5% | 13.9% | `make cell-report`, `make grade-cells` |
 | hold buffers | 10% of cell area at most | 3.0% | 3.0% | 2.4% | `make cell-report`, `make grade-cells` |
-| outline | 2:1 at 54% | 285.66 x 142.83 um; floorplan 54.3% (layout 59.5%) | the base's, frozen | the base's; floorplan 54.3% (layout 61.3%) | `make cell-report`, goals, `make grade-pins` |
+| outline | 2:1 at 54% | 285.66 x 142.83 um; floorplan 54.3% (layout 59.5%) | the base's, frozen | the base's; floorplan 54.3% (layout 61.3%) | `make cell-report`, goals, frozen |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | routing |
 | static IR drop | 2% a rail | 1.14% | 1.14% | 1.25% at the grade's power | ir |
-| pins | south edge, spine order | met | frozen | the base's, pin for pin | `make check-floorplan`, frozen, `make grade-pins` |
+| pins | south edge, spine order | met | frozen | the base's, pin for pin | `make check-floorplan`, frozen |
 | scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | 16 chains shift their pattern | `make scan-shift`, `make function-scan-shift`, `make grade-scan-shift`, `make eco-equivalence`, `make function-scope` |
 | DRC, LVS | clean | clean | clean | clean | drc, lvs |
 | equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence` |
@@ -200,5 +200,5 @@ Other targets: `make synth`, `make place`, `make route`, `make final`,
 `make clock-report`, `make eco-checks`, `make eco-margin`, `make eco-classes`,
 `make handoff-views`, `make handoff-check`, `make grade-synth`,
 `make grade-place`, `make grade-final`, `make grade-timing`,
-`make grade-picture`, `make grade-pins`, `make grade-cells`,
+`make grade-picture`, `make grade-frozen`, `make grade-cells`,
 `make grade-clocks`, `make endpoint-classes`.
