@@ -234,6 +234,21 @@ proc check_all {} {
     set master [$inst getMaster]
     expr {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]] && ![$master isBlock] ? [$inst getName] : [continue]}
   }]
+  # Spare flops (a stepping's spare cells) stay out of scan: a flop counts as spare only where
+  # every input pin of it is on a net that a tie cell drives.
+  set spares {}
+  set plain [lmap name $plain {
+    set tied 1
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 0 }
+    }
+    if {$tied} { lappend spares $name; continue }
+    set name
+  }]
+  if {[llength $spares]} { puts "info [llength $spares] spare flops with every input tied, out of scan" }
   if {[llength $plain] != 4} {
     fault "[llength $plain] flops without scan, expected the 4 reset synchronizer stages: [lrange $plain 0 9]"
   } else {
