@@ -56,8 +56,9 @@ signoff-layout: final
 	signoff run signoff/fde.toml --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a layout that passes. The production
-# revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's, and the speed grade's
-# (signoff-grade, grade/grade.mk) follows that.
+# revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's, the speed grade's
+# (signoff-grade, grade/grade.mk) follows that, and the low-power stepping's (signoff-lp,
+# lp/lp.mk) comes last.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
 FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
@@ -76,6 +77,8 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-eco || { status=1; echo "signoff: signoff-eco failed"; }; \
 	echo "== signoff-grade"; \
 	$(MAKE) --no-print-directory signoff-grade || { status=1; echo "signoff: signoff-grade failed"; }; \
+	echo "== signoff-lp"; \
+	$(MAKE) --no-print-directory signoff-lp || { status=1; echo "signoff: signoff-lp failed"; }; \
 	exit $$status
 
 # CHECKS ON THE PLACED DESIGN

@@ -324,7 +324,11 @@ which an ECO changes two registers. Ports, timing at the ports, every other
 register and the datapath are the same in both. The 1.25 GHz speed grade is
 the production revision's function in a layout of its own: its registers are
 the production revision's, and only its clock period and port budgets
-differ (specification, Speed grade).
+differ (specification, Speed grade). The low-power stepping is the production
+revision's function in a layout of its own at the production clock, with the
+macros' clocks gated by their ports' enables: its registers, ports, cycle
+behavior and timing at the ports are the production revision's, and software
+cannot tell the two apart (specification, Low-power stepping).
 
 .. list-table::
    :header-rows: 1
@@ -333,16 +337,20 @@ differ (specification, Speed grade).
      - base
      - production
      - speed grade
+     - low-power stepping
    * - ``ID``
      - 0x46444531
+     - 0x46444532
      - 0x46444532
      - 0x46444532
    * - ``ERROR_P0S``, ``ERROR_P0W``, ``ERROR_C1``, ``ERROR_C2``
      - keep the last job's figure across ``CLEAR``
      - set to zero by ``CLEAR``, like the counters
      - as production
+     - as production
 
-In the production revision and the speed grade an error energy reads zero
+In the production revision, the speed grade and the low-power stepping an
+error energy reads zero
 from the ``clk`` edge at which a ``CLEAR`` acts until a job of its kind
 completes after that edge.
 Software that clears, waits and reads can therefore tell a slice that
@@ -352,7 +360,7 @@ An error energy takes its job's figure at one ``clk`` edge. For ``ERROR_C1``
 and ``ERROR_C2`` this is the third rising edge after the edge that samples the
 job's last soft symbol at the port. ``ERROR_P0S`` and ``ERROR_P0W`` have no
 port of their own, and follow the same rule inside. Requests that meet, in the
-production revision and the speed grade:
+production revision, the speed grade and the low-power stepping:
 
 - ``CLEAR`` and a job's completion at the same ``clk`` edge: the clear wins,
   the energy reads zero, and that job's figure is lost, as for the counters.

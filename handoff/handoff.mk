@@ -1,6 +1,7 @@
 # REVISIONS
 # Engineering samples ship the base layout, the production stepping the layout of the functional
-# ECO, which follows the timing ECO.
+# ECO, which follows the timing ECO. The speed grade and the low-power stepping have layouts of
+# their own.
 REVISION ?= base
 
 HANDOFF_DB_base = $(FLOW_RESULTS)/6_final.odb
@@ -24,6 +25,15 @@ HANDOFF_NETLIST_grade = $(GRADE_FINAL_NETLIST)
 HANDOFF_GDS_grade = $(GRADE_FINAL_GDS)
 HANDOFF_SDC_func_grade = grade/func.sdc
 HANDOFF_SDC_shift_grade = eco/shift.sdc
+
+# The low-power stepping's layout is built by its own make (lp/lp.mk), with the production
+# constraints.
+HANDOFF_DB_lp = $(LP_FINAL_DB)
+HANDOFF_DEF_lp = $(LP_FINAL_DEF)
+HANDOFF_NETLIST_lp = $(LP_FINAL_NETLIST)
+HANDOFF_GDS_lp = $(LP_FINAL_GDS)
+HANDOFF_SDC_func_lp = eco/func.sdc
+HANDOFF_SDC_shift_lp = eco/shift.sdc
 
 HANDOFF_DB ?= $(HANDOFF_DB_$(REVISION))
 HANDOFF_DEF ?= $(HANDOFF_DEF_$(REVISION))
@@ -134,3 +144,4 @@ handoff-all:
 	$(MAKE) --no-print-directory handoff REVISION=base
 	$(MAKE) --no-print-directory handoff REVISION=production
 	$(MAKE) --no-print-directory handoff REVISION=grade
+	$(MAKE) --no-print-directory handoff REVISION=lp
