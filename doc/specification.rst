@@ -745,6 +745,54 @@ with the base's flow and hooks. Only what the constraints drive changes:
 The grade has its own build folder (``build/grade``), its own flow variant and
 sign-off configuration (``fde_1250``), and its own hand-off views.
 
+Low-power stepping
+------------------
+
+The low-power stepping (``fde_lp``) is the production revision's function,
+registers, ports, cycle behavior, outline and pins, laid out anew at the
+production clock (888.8 ps) with the production constraints, for a workload
+power of at most 110 mW against the production revision's 130.8 mW. The plan
+(run record "Low-power stepping: plan before any RTL change") found that the
+kit's SRAM models charge every clock edge at each clock pin, whatever the
+enables: the 19 macro clock pins drew 50.6 mW, while the ports are used on a
+third to a twentieth of the cycles.
+
+What is gated, and why:
+
+- Each macro port whose enable is not tied high gets an integrated clock gate
+  of its own, enabled by that port's enable, with its test enable on
+  ``scan_en`` as the existing gates have (``lp/power_rtl.patch``, in the two
+  SRAM wrappers). That is 15 of the 19 pins: the three spectrum buffers, the
+  two coefficient stores and the two decision stores (one port each, on the
+  free clock before), and the read and write ports of the 256- and
+  128-sample delay lines of both transforms (on their transform's gated
+  clock, each port used every other cycle).
+- The 64-sample lines read and write in every cycle that their transform
+  runs, so a gate would save nothing; they stay on the transform's clock.
+- No other register is gated: the flops on the free clock draw 2.8 mW in
+  all, and the transforms' pipelines already stop with their gates.
+
+Each gate's enable comes straight from a register (the memories'
+``bank_enable``, the lines' ``phase``). An assertion in each wrapper, which
+the locked bench runs, checks at every enabled cycle that the gated clock
+gave that cycle's edge; with an enable cut short by a cycle the bench fails
+on it (``make lp-gate-check``).
+
+In the clock tree each new gate takes the place of its macro's feed buffer
+(Clock tree): it stands beside the branch buffer nearest the macro and drives
+the wire up the channel to the pin buffers, so the macro pins stay as many
+stages from the root as the registers, and within the 0 to 40 ps window
+after them. Spare cells, 60 groups of twelve gates and flops with a tie cell
+(780 cells and 60 ties, about 1% of the synthesized cells), are laid in after
+global placement for later metal-only changes.
+
+Figures of the committed layout (run record "Low-power stepping: layout
+attempts and power before and after", ``make signoff-lp``): 107.19 mW on the
+workload, of which the macro clock pins 25.65 mW; setup +31.3 ps at SS, hold
++7.7 ps at FF; SLVT 12.2% of cells, hold buffers 3.3% of cell area; clock skew
+at the registers 42.4 ps at SS against the limit of 44.4 ps; SRAM pins at 318.6 to
+352.1 ps at SS against registers at 282.2 to 324.6 ps, within the window.
+
 Verification
 ------------
 

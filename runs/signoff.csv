@@ -68,3 +68,26 @@ fde_eco,setup_slack_ns,0.035372
 fde_eco,synth_cells,59784
 fde_eco,timed_endpoints,52002
 fde_eco,wire_length_um,392122
+fde_lp,bench_boundary_cost_cycles,2445
+fde_lp,bench_boundary_cost_cycles_2618,2095
+fde_lp,bench_boundary_cost_cycles_3000,1437
+fde_lp,bench_boundary_cost_cycles_5000,0
+fde_lp,bench_boundary_interval_cycles,4493
+fde_lp,bench_cycles_per_pair,2048
+fde_lp,bench_idle_hold_cycles,0
+fde_lp,bench_last_beat_wait_cycles,0
+fde_lp,bench_latency_cycles,4164
+fde_lp,bench_periodic_hold_cycles,0
+fde_lp,cell_area_um2,12290.8
+fde_lp,core_area_um2,39651.2
+fde_lp,die_area_um2,40800.8
+fde_lp,excepted_endpoints,1308
+fde_lp,exceptions,16
+fde_lp,hold_slack_ns,0.007667
+fde_lp,max_delays_ns,15.8888
+fde_lp,period_ns,0.8888
+fde_lp,power_mw,107.189
+fde_lp,setup_slack_ns,0.031315
+fde_lp,synth_cells,59956
+fde_lp,timed_endpoints,52032
+fde_lp,wire_length_um,396553
