@@ -9,7 +9,10 @@ It ships in two revisions: ``base`` for the engineering samples and
 transition limits, with a functional ECO of two registers on top. Pins,
 outline, power grid, macros and clock tree are the same in both. A third
 layout, ``grade``, is the production revision's function laid out anew for
-``clk`` at 1.25 GHz, in the same outline and pins.
+``clk`` at 1.25 GHz, in the same outline and pins. A fourth, the low-power
+stepping ``lp``, is the production revision's function at the production
+clock, laid out anew with the macros' clocks gated, in the same outline and
+pins.
 
 Telling the revisions apart
 ---------------------------
@@ -29,6 +32,34 @@ The speed grade reads 0x46444532 too: its registers are the production
 revision's, and ``ID`` does not tell the grades apart. The grades differ in
 their layouts and timing views, so the chip's build and constraints, not its
 software, must know which grade a part carries.
+
+Low-power stepping
+------------------
+
+Software cannot tell the low-power stepping from the production revision:
+``ID`` reads 0x46444532, every register and its rules are the production
+revision's, and the ports' protocols, cycle behavior, latency and throughput
+are the same (the locked production bench passes on it with the same cycle
+figures). The outline and every pin are the same too, so it drops into the
+production revision's slot. What differs:
+
+- power: 107.2 mW on the workload against 130.8 mW (sign-off of each, TT,
+  estimate), since each macro port's clock is gated by its enable
+  (specification, Low-power stepping). The static drop follows the lower
+  power; its figure is in the stepping's sign-off run.
+- clock insertion: the stepping has its own tree (table under Clocks and
+  resets), so the chip balances it with the stepping's figures.
+- timing views and layout: the stepping has its own GDS, netlist, SPEF and
+  timing models (``make handoff REVISION=lp``), written at the production
+  constraints. A chip must time and merge a stepping part with its own views.
+
+Spare cells. For later metal-only changes the stepping carries 60 groups of
+spare cells in a 10 by 6 grid over the core, away from the macros: in each
+group two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one
+OAI22x1 and two DFFHQNx1 flops, all RVT, named ``spare_G_0`` to
+``spare_G_11`` (G from 0 to 59), with every input on the net
+``spare_tie_net_G`` of the tie cell ``spare_tie_G`` (TIELOx1). They are
+marked do-not-touch, and the flops are out of scan.
 
 Speed grade
 -----------
@@ -69,7 +100,7 @@ part with the grade's views.
 Hand-off views
 --------------
 
-``make handoff REVISION=base`` (or ``production``, or ``grade``) builds the views from the
+``make handoff REVISION=base`` (or ``production``, ``grade`` or ``lp``) builds the views from the
 revision's final layout into ``build/handoff/REVISION/`` and then runs
 ``make handoff-check`` on them. None of them is kept in the repository.
 
@@ -364,6 +395,25 @@ the pin.
      - 176 ps, 107 ps
      - 62 ps
      - 10.1 fF
+   * - ``clk``, low-power stepping
+     - 888.8 ps
+     - 282 to 325 ps
+     - 167 to 201 ps
+     - not read
+     - not read
+     - not read
+   * - ``pclk``, low-power stepping
+     - 5 ns
+     - 185 to 189 ps
+     - 112 to 115 ps
+     - not read
+     - not read
+     - not read
+
+The stepping's insertion figures are the clock report's register latencies
+(``make lp-clocks``, on sign-off's parasitics of the stepping); its mean
+arrival, pin transition and pin capacitance were not read from its sign-off
+run, and its timing models carry its own insertion.
 
 Estimator and spine
 -------------------

@@ -783,7 +783,7 @@ In the clock tree each new gate takes the place of its macro's feed buffer
 the wire up the channel to the pin buffers, so the macro pins stay as many
 stages from the root as the registers, and within the 0 to 40 ps window
 after them. Spare cells, 60 groups of twelve gates and flops with a tie cell
-(780 cells and 60 ties, about 1% of the synthesized cells), are laid in after
+(720 cells and 60 tie cells, about 1.2% of the 59,956 synthesized cells), are laid in after
 global placement for later metal-only changes.
 
 Figures of the committed layout (run record "Low-power stepping: layout
