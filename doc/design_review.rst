@@ -8,7 +8,12 @@ first review of the plan, N1 and N2 from a second one, and N3 from the
 model's job-level search of the sequencer. S1 and S2 come from a review of the
 slot-grid sequencer against the requirements and the specification, and D1
 to D5 from a review of the deadline rule that replaced it, against the
-requirements and the specification alone.
+requirements and the specification alone. L1 to L6 come from a reading of
+the low-power stepping's patch (``lp/power_rtl.patch``) before its first
+layout, for failures at mode changes. That reading found no fault at reset,
+at ``CLEAR``, at a coefficient load while passes read, in the decision
+store's holding register, at start-up from unknown state or at the ports; the
+rows below are what it did find.
 
 .. list-table::
    :header-rows: 1
@@ -193,4 +198,52 @@ requirements and the specification alone.
      - minor
      - Per-stage table of D and LEAD in the specification.
      - reading of the specification against ``rtl/fde_pkg.sv``
-
+   * - L1
+     - Each new gate drove its macro clock pin straight from where the placer
+       left it: the stub to the pin gave up to 558 ps of transition at SS,
+       against the 75 ps limit.
+     - serious
+     - The gate takes the place of the macro's feed buffer in the tree, sized
+       ICGx8DC, with the base's pin buffers beside the pins.
+     - sign-off electrical of the stepping (runs/lp_stepping.rst, attempts 1
+       and 4)
+   * - L2
+     - With the gate's clock pin balanced to the registers, the macro pins
+       trail them by the gate's delay (60 to 110 ps), outside the 40 ps
+       window, and hold into the macros needs about twice the hold cells.
+     - serious
+     - As L1: the gate replaces a stage instead of adding one.
+     - ``make lp-clocks`` (SRAM pins within the window at SS and FF); cell
+       report, hold buffers 3.3% of cell area
+   * - L3
+     - The first assertions compared each gate's enable with itself, so they
+       could not fail.
+     - serious
+     - Each wrapper counts cycles on the free clock and captures the count on
+       the gated clock; in every enabled cycle the captured count must equal
+       that cycle's count.
+     - ``make lp-gate-check``: with every enable cut short by a cycle the
+       locked bench fails in 12 runs at the gates' assertions
+   * - L4
+     - Nothing proves the stepping's RTL equal to the production RTL with the
+       new gates held open.
+     - minor
+     - Tried with the equivalence tool (``make lp-open-equivalence``); it
+       gave no answer within its 1,200 s budget, so the item stays open, and
+       the locked bench, bit-exact on both, stands in.
+     - listed in the README as not done
+   * - L5
+     - The macros are clocked and written during scan shift, as in the
+       production revision, since each gate's test enable opens it on
+       ``scan_en``.
+     - minor
+     - None: the test enable on scan enable is what the stepping requires,
+       and the macros' contents are not part of any scan pattern.
+     - ``make lp-scan-shift`` (16 chains shift their pattern)
+   * - L6
+     - The line wrapper's gate parameter defaults to gated, and the 64-sample
+       lines must set it off by hand.
+     - minor
+     - Kept; the two 64-sample lines pass ``GATED(1'b0)`` and the power run
+       shows their pins ungated (specification, Low-power stepping).
+     - ``make lp-power`` (macro clock pins by pin)
