@@ -13,7 +13,12 @@ hold and transition figures of the production stepping, with a functional ECO
 of two registers on top (`CLEAR` also zeroes the error energies, and `ID`
 reads 0x46444532). A 1.25 GHz speed grade carries the production revision's
 function in a layout of its own, made anew for a 0.8 ns clock in the same
-outline and pins ([runs/layout_grade.png](runs/layout_grade.png)).
+outline and pins ([runs/layout_grade.png](runs/layout_grade.png)). A
+low-power stepping carries the production revision's function at the
+production clock in a layout of its own, with each macro port's clock gated
+by its enable, in the same outline and pins, at 107.2 mW on the workload
+against 130.8 mW ([runs/layout_lp.png](runs/layout_lp.png),
+runs/lp_stepping.rst).
 
 Base revision (engineering samples):
 
@@ -147,9 +152,10 @@ enable.
 | `flow/` | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree |
 | `eco/` | the production revision: timing ECO, functional ECO, their constraints and the RTL and bench patches |
 | `grade/` | the 1.25 GHz speed grade: its constraints, flow settings, design description and make targets |
+| `lp/` | the low-power stepping: its RTL patch, flow settings, design description and make targets |
 | `handoff/` | scripts that write and check the hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of both revisions and the speed grade, and the locked limits |
+| `signoff/` | sign-off configurations of both revisions, the speed grade and the low-power stepping, and the locked limits |
 | `scripts/` | the project's own checks |
 | `runs/` | run records and pictures |
 
@@ -171,8 +177,12 @@ cell report on the placed DEF, the early sign-off run on the placed DEF and
 the equivalence proof, then the same for the speed grade (its synthesis and
 placement, the floorplan check, its pins and outline against the base's
 placed DEF, the cell report, `signoff run signoff/fde_1250.toml --early` on
-its placed DEF and its equivalence proof), and ends with a line
-`ci: N passed, N failed`.
+its placed DEF and its equivalence proof), then the same for the low-power
+stepping (the locked production bench on its RTL, the gates' cut-enable
+check, synthesis and placement, the floorplan check, its pins and outline
+against the base's placed DEF, the cell report,
+`signoff run signoff/fde_lp.toml --early` on its placed DEF and its
+equivalence proof), and ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the base from synthesis to GDS, runs the whole
 `signoff run signoff/fde.toml` and the project's own checks (floorplan, scan
@@ -189,14 +199,18 @@ patched RTL to GDS and runs `make signoff-grade`: the whole
 `signoff run signoff/fde_1250.toml`, with the patched bench at 0.8 ns, and
 the own checks on the grade's final layout (pins and outline against the
 base layout, floorplan, scan shift, four-state checks, cell report, clock
-report). `SIGNOFF_FLAGS=--record` renews
+report). Then it builds the low-power stepping from its RTL to GDS and runs
+`make signoff-lp`: the whole `signoff run signoff/fde_lp.toml` with the
+locked production bench, and the own checks on its final layout
+(floorplan, scan shift, four-state checks, cell report, clock report, and
+the power by kind and unit). `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 
-`make handoff REVISION=base` (or `production`, or `grade`) builds the
+`make handoff REVISION=base` (or `production`, `grade` or `lp`) builds the
 hand-off views of a revision from its final layout into
 `build/handoff/REVISION/`: GDS, LEF abstract, Liberty at SS and FF, netlist,
 SPEF per corner and the SDC of both modes, and checks them
-(`make handoff-check`); `make handoff-all` builds all three. The grade's
+(`make handoff-check`); `make handoff-all` builds all four. The grade's
 Liberty is written at its own 0.8 ns constraints.
 doc/integration.rst describes them. Nothing built is committed.
 
@@ -210,4 +224,7 @@ Other targets: `make synth`, `make place`, `make route`, `make final`,
 `make handoff-views`, `make handoff-check`, `make grade-synth`,
 `make grade-place`, `make grade-final`, `make grade-timing`,
 `make grade-picture`, `make grade-frozen`, `make grade-cells`,
-`make grade-clocks`, `make endpoint-classes`.
+`make grade-clocks`, `make endpoint-classes`, `make lp-synth`,
+`make lp-place`, `make lp-final`, `make lp-picture`, `make lp-frozen`,
+`make lp-cells`, `make lp-clocks`, `make lp-power`, `make lp-gate-check`,
+`make lp-open-equivalence`.
