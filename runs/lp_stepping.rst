@@ -58,6 +58,15 @@ Attempts
        ``--record`` run; see below
      - -
 
+Judged before routing. At placement, attempt 1 read a worst setup slack of
+-16.2 ps with ideal clocks (within 5% of the period) and passed the early
+sign-off on the placed DEF (lock, placement, constrained, exceptions, sdc).
+A power estimate of the placed netlist with the workload's activity could not
+be made: sign-off's power check stops on a placed DEF ("extraction found no
+routed net"), so power was first read on attempt 1's routed layout. Attempt 4
+was routed only after its global route closed with no overflow (setup
++19.3 ps at SS, hold +10.1 ps at FF).
+
 Attempt 4 puts the macro pins as many stages from the root as the
 registers, as in the base: the gate replaces a buffer rather than adding a
 stage (flow/gated_macro_clocks.tcl, flow/cts_finish.tcl). The base's own
