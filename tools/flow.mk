@@ -106,6 +106,34 @@ EQ_REFERENCE_FILES ?= $(RTL_FILES)
 equivalence-rtl: $(SYNTH_NETLIST)
 	$(call equivalence_job,$(EQ_REFERENCE_FILES),$(SYNTH_NETLIST),$(SYNTH_STAGES))
 
+# One synthesized netlist against another, both from the same synthesis script but from
+# different RTL: the netlist of BUILD (candidate) against EQ_GOLDEN_NETLIST (golden). Registers
+# are free, since a clock gate that logic holds open may stand in one netlist alone, and the run
+# starts from the reset with one tick of each clock. Scan shift is held off; the scan outputs are
+# tied low in both, as in the RTL. With EQ_EXPECT=differ the target passes only where the tool
+# finds a difference (exit 1): no answer or a refused job fails it too.
+EQ_NETLISTS_WORK = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck-netlists
+
+.PHONY: equivalence-netlists
+equivalence-netlists: $(SYNTH_NETLIST) $(EQ_GOLDEN_NETLIST)
+	@test -n "$(EQ_GOLDEN_NETLIST)" || { echo "equivalence-netlists: EQ_GOLDEN_NETLIST is not set"; exit 1; }
+	rm -rf $(EQ_NETLISTS_WORK) && mkdir -p $(EQ_NETLISTS_WORK)/in
+	cp $(EQ_GOLDEN_NETLIST) $(EQ_NETLISTS_WORK)/in/golden.v
+	cp $(SYNTH_NETLIST) $(EQ_NETLISTS_WORK)/in/candidate.v
+	printf '%s\n' \
+	  "input_paths: ['in/golden.v', 'in/candidate.v']" \
+	  "verilog_design1_top: 'fde'" "verilog_design2_top: 'fde'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(call flow_variable,SLOW_LIB_FILES),'$(lib)'))]" \
+	  "mode: replace" "clock: [clk, pclk]" "control_rule: off" "constants: {scan_en: 0, test_mode: 0}" \
+	  "reset: {rst_n: 0, preset_n: 0}" "reset_cycles: 1" "settle_on: two_clocks" \
+	  "unset_registers: chosen_after_reset" \
+	  "threads: $(THREADS)" "budget_wall_s: 1200" \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(EQ_NETLISTS_WORK)/job.yaml
+	@cd $(EQ_NETLISTS_WORK) && status=0 && { $(EQUIVALENCE) --config job.yaml || status=$$?; }; \
+	if [ "$(EQ_EXPECT)" != differ ]; then exit $$status; fi; \
+	if [ $$status -ne 1 ]; then echo "equivalence-netlists: a difference was expected (exit 1), the tool gave exit $$status"; exit 1; fi; \
+	echo "equivalence-netlists: the netlists differ, as expected"
+
 comma := ,
 space := $(subst ,, )
 
