@@ -1,5 +1,5 @@
 .PHONY: lp-sources lp-synth lp-place lp-timing lp-final lp-early lp-bench lp-check-floorplan lp-frozen \
-  lp-equivalence lp-cells lp-clocks lp-scan-shift lp-x-check lp-picture lp-power lp-gate-check lp-open-equivalence signoff-lp
+  lp-equivalence lp-cells lp-clocks lp-scan-shift lp-x-check lp-picture lp-power lp-gate-check lp-open-equivalence lp-open-fault signoff-lp
 
 # LOW-POWER STEPPING
 # The production revision's function with the macros' clocks gated by their ports' enables,
@@ -91,10 +91,11 @@ lp-equivalence:
 	$(LP_MAKE) equivalence
 
 # GATE CHECKS
-# Two copies of the stepping's RTL. In the first, each new gate's enable is cut short by a cycle
-# (the first cycle of every enabled run is lost), and the locked bench must fail on the gates'
-# assertions. In the second, every new gate is held open, and equivalence must find that copy
-# equal to the production revision's RTL.
+# Three copies of the stepping's RTL. In the first, each new gate's enable is cut short by a
+# cycle (the first cycle of every enabled run is lost), and the locked bench must fail on the
+# gates' assertions. In the second, every new gate is held open, and equivalence must find that
+# copy equal to the production revision. In the third, the single-port wrappers' gates are held
+# shut, and the same comparison must find a difference.
 LP_CUT := $(LP)/gate_cut
 LP_OPEN := $(LP)/gate_open
 LP_CUT_FOLDER := build/signoff/lp-gate-cut
@@ -127,9 +128,31 @@ $(LP_OPEN)/sources.done: $(LP)/sources.done
 	test $$(grep -c "gate_enable = 1'b1;" $(LP_OPEN)/rtl/fde_sram_1rw.sv $(LP_OPEN)/rtl/fde_sram_1r1w.sv | awk -F: '{s+=$$2} END {print s}') -eq 5
 	touch $@
 
-lp-open-equivalence: $(LP_OPEN)/sources.done $(PRODUCTION)/sources.done
-	$(MAKE) --no-print-directory equivalence-rtl BUILD=$(LP_OPEN) RTL_FILES="$(addprefix $(LP_OPEN)/,$(RTL_FILES))" \
-	  EQ_REFERENCE_FILES="$(PRODUCTION_RTL_FILES)"
+# The copy with the gates held open and the production RTL are synthesized by the same script.
+# Each netlist is proved against its own RTL, and the two netlists against each other in both
+# directions, since each comparison runs one way.
+LP_OPEN_FILES = $(addprefix $(LP_OPEN)/,$(RTL_FILES))
+
+lp-open-equivalence: $(LP_OPEN)/sources.done $(PRODUCTION_SYNTH)
+	$(MAKE) --no-print-directory equivalence-rtl BUILD=$(LP_OPEN) RTL_FILES="$(LP_OPEN_FILES)"
+	$(MAKE) --no-print-directory equivalence-rtl BUILD=$(PRODUCTION)/synthesis RTL_FILES="$(PRODUCTION_RTL_FILES)"
+	$(MAKE) --no-print-directory equivalence-netlists BUILD=$(LP_OPEN) RTL_FILES="$(LP_OPEN_FILES)" \
+	  EQ_GOLDEN_NETLIST=$(PRODUCTION_SYNTH)
+	$(MAKE) --no-print-directory equivalence-netlists BUILD=$(PRODUCTION)/synthesis RTL_FILES="$(PRODUCTION_RTL_FILES)" \
+	  EQ_GOLDEN_NETLIST=$(LP_OPEN)/synth.v
+
+LP_SHUT := $(LP)/gate_shut
+
+$(LP_SHUT)/sources.done: $(LP_OPEN)/sources.done
+	rm -rf $(LP_SHUT) && mkdir -p $(LP_SHUT)
+	cp -r $(LP_OPEN)/rtl $(LP_SHUT)/
+	sed -i "s/assign gate_enable = 1'b1;/assign gate_enable = 1'b0;/" $(LP_SHUT)/rtl/fde_sram_1rw.sv
+	test $$(grep -c "gate_enable = 1'b0;" $(LP_SHUT)/rtl/fde_sram_1rw.sv) -eq 1
+	touch $@
+
+lp-open-fault: $(LP_SHUT)/sources.done $(PRODUCTION_SYNTH)
+	$(MAKE) --no-print-directory equivalence-netlists BUILD=$(LP_SHUT) RTL_FILES="$(addprefix $(LP_SHUT)/,$(RTL_FILES))" \
+	  EQ_GOLDEN_NETLIST=$(PRODUCTION_SYNTH) EQ_EXPECT=differ
 
 # SIGN-OFF
 # The whole sign-off of the stepping's final layout with its RTL and the locked bench, then the
