@@ -228,10 +228,15 @@ rows below are what it did find.
      - Nothing proves the stepping's RTL equal to the production RTL with the
        new gates held open.
      - minor
-     - Tried with the equivalence tool (``make lp-open-equivalence``); it
-       gave no answer within its 1,200 s budget, so the item stays open, and
-       the locked bench, bit-exact on both, stands in.
-     - listed in the README as not done
+     - First tried RTL against RTL, with the copy's synthesis as hints: no
+       answer within 1,200 s. Then both RTLs were synthesized by the same
+       script: each netlist is proved against its own RTL, and the two
+       netlists against each other in both directions, from the reset with
+       free registers (``make lp-open-equivalence``, about two minutes, in
+       CI). With the single-port wrappers' gates held shut instead, the same
+       comparison finds the seven single-port macro clock pins different
+       (``make lp-open-fault``).
+     - ``make lp-open-equivalence``; closed
    * - L5
      - The macros are clocked and written during scan shift, as in the
        production revision, since each gate's test enable opens it on

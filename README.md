@@ -97,7 +97,7 @@ figures are estimates.
 | pins | south edge, spine order | met | frozen | the base's, pin for pin | the base's, pin for pin | `make check-floorplan`, frozen |
 | scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | 16 chains shift their pattern | 16 chains shift their pattern; 120 spare flops out of scan | `make scan-shift`, `make function-scan-shift`, `make grade-scan-shift`, `make eco-equivalence`, `make function-scope` |
 | DRC, LVS | clean | clean | clean | clean | clean | drc, lvs |
-| equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | placed netlist = its RTL; final = its synthesis; its RTL against the production RTL with the gates held open: no answer (see below) | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence` |
+| equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | placed netlist = its RTL; final = its synthesis; its RTL with the new gates held open = the production RTL (each synthesized, each netlist against its RTL, the two netlists against each other both ways) | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence`, `make lp-open-equivalence` |
 | ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | - (laid out anew) | - (laid out anew) | `make eco-moved`, `make function-moved`, frozen |
 | ECO: tree, macros, pins, grid | frozen | - | unchanged | - | - | frozen, `make eco-unchanged` |
 | clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.8 ps; 13 to 30 ps (SS) | 21.6 ps; 2 to 23 ps (SS) | 42.4 ps; SRAM pins 318.6 to 352.1 ps against registers 282.2 to 324.6 ps (SS) | `make clock-report`, `make grade-clocks` |
@@ -130,10 +130,10 @@ rtl check pairs the sequencer's job-queue index bits only through
 +7.7 ps of hold at FF and its worst transition at 70.7 ps of 75, and its
 bench and mutants are the production revision's, run at 0.8 ns (testbench
 notes, Speed grade). The low-power stepping's clock skew at the registers is
-42.4 ps at SS against the limit of 44.4 ps. Its RTL is not proved equal to
-the production RTL with the new gates held open: `make lp-open-equivalence`
-ran out of its 1,200 s budget with no answer, so only the locked bench, which
-passes bit for bit on both, stands for that (design review, L4). With every
+42.4 ps at SS against the limit of 44.4 ps. Its RTL with the new gates held
+open is proved equal to the production RTL through their synthesized
+netlists, not RTL against RTL: a direct comparison against the production
+RTL gave no answer within 1,200 s (design review, L4). With every
 gate's enable cut short by a cycle (`make lp-gate-check`) the locked bench
 fails in 12 runs, each at the first gate's assertion to fire, in the
 coefficient store; the other gates' assertions were not seen to fail on their
@@ -179,7 +179,8 @@ placement, the floorplan check, its pins and outline against the base's
 placed DEF, the cell report, `signoff run signoff/fde_1250.toml --early` on
 its placed DEF and its equivalence proof), then the same for the low-power
 stepping (the locked production bench on its RTL, the gates' cut-enable
-check, synthesis and placement, the floorplan check, its pins and outline
+check, the proof that its RTL with the new gates held open equals the
+production RTL, synthesis and placement, the floorplan check, its pins and outline
 against the base's placed DEF, the cell report,
 `signoff run signoff/fde_lp.toml --early` on its placed DEF and its
 equivalence proof), and ends with a line `ci: N passed, N failed`.
@@ -227,4 +228,6 @@ Other targets: `make synth`, `make place`, `make route`, `make final`,
 `make grade-clocks`, `make endpoint-classes`, `make lp-synth`,
 `make lp-place`, `make lp-final`, `make lp-picture`, `make lp-frozen`,
 `make lp-cells`, `make lp-clocks`, `make lp-power`, `make lp-gate-check`,
-`make lp-open-equivalence`.
+`make lp-open-equivalence`, `make lp-open-fault` (the same comparison with
+the single-port wrappers' gates held shut, which passes only where a
+difference is found).
