@@ -776,7 +776,9 @@ Each gate's enable comes straight from a register (the memories'
 ``bank_enable``, the lines' ``phase``). An assertion in each wrapper, which
 the locked bench runs, checks at every enabled cycle that the gated clock
 gave that cycle's edge; with an enable cut short by a cycle the bench fails
-on it (``make lp-gate-check``).
+on it (``make lp-gate-check``). With every new gate held open, the
+stepping's RTL is proved equal to the production RTL through the netlists
+that one synthesis script makes of each (``make lp-open-equivalence``).
 
 In the clock tree each new gate takes the place of its macro's feed buffer
 (Clock tree): it stands beside the branch buffer nearest the macro and drives
