@@ -110,13 +110,14 @@ equivalence-rtl: $(SYNTH_NETLIST)
 # different RTL: the netlist of BUILD (candidate) against EQ_GOLDEN_NETLIST (golden). Registers
 # are free, since a clock gate that logic holds open may stand in one netlist alone, and the run
 # starts from the reset with one tick of each clock. Scan shift is held off; the scan outputs are
-# tied low in both, as in the RTL. With EQ_EXPECT=differ the target passes only where the tool
+# tied low in both, as in the RTL. The golden netlist is built beforehand by the caller, since
+# this make's RTL_FILES are the candidate's. With EQ_EXPECT=differ the target passes only where the tool
 # finds a difference (exit 1): no answer or a refused job fails it too.
 EQ_NETLISTS_WORK = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck-netlists
 
 .PHONY: equivalence-netlists
-equivalence-netlists: $(SYNTH_NETLIST) $(EQ_GOLDEN_NETLIST)
-	@test -n "$(EQ_GOLDEN_NETLIST)" || { echo "equivalence-netlists: EQ_GOLDEN_NETLIST is not set"; exit 1; }
+equivalence-netlists: $(SYNTH_NETLIST)
+	@test -f "$(EQ_GOLDEN_NETLIST)" || { echo "equivalence-netlists: the golden netlist '$(EQ_GOLDEN_NETLIST)' is missing"; exit 1; }
 	rm -rf $(EQ_NETLISTS_WORK) && mkdir -p $(EQ_NETLISTS_WORK)/in
 	cp $(EQ_GOLDEN_NETLIST) $(EQ_NETLISTS_WORK)/in/golden.v
 	cp $(SYNTH_NETLIST) $(EQ_NETLISTS_WORK)/in/candidate.v
