@@ -19,7 +19,7 @@ SYNTH_SDC ?= $(FUNC_SDC)
 # Every step runs even after a failure, so that one report shows all of them.
 CI_STEPS = model-test front-end production-bench place check-floorplan cell-report early equivalence \
   grade-bench grade-place grade-check-floorplan grade-frozen grade-cells grade-early grade-equivalence \
-  lp-bench lp-gate-check lp-open-equivalence lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence
+  lp-bench lp-gate-check-each lp-open-equivalence lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence
 
 ci:
 	@passed=0; failed=0; \
