@@ -120,28 +120,31 @@ lp-gate-check: $(LP_CUT)/sources.done
 	  echo "lp-gate-check: $$runs runs failed, $$gates of them at the gates' assertions"; exit 1; fi; \
 	echo "lp-gate-check: the gates' assertions caught the cut enable in $$gates runs"
 
-# Each kind of gate on its own: one copy a unit, in which only that unit's gates are cut short,
-# and the locked bench must fail in that copy, each failing run at the assertion that guards a
-# cut gate, in a cut instance.
-LP_CUT_UNITS = spec_buf coef_store dec_store line_read line_write
+# Each gate on its own: one copy a gate, in which only that gate is cut short, and the locked
+# bench must fail in that copy, each failing run at the assertion that guards the cut gate, in
+# the cut instance.
+LP_CUT_GATES = $(shell python3 lp/cut_gate.py --list)
 
 lp-gate-check-each: $(LP)/sources.done
-	@status=0; \
-	for unit in $(LP_CUT_UNITS); do \
-	  copy=$(LP)/gate_cut_$$unit; rm -rf $$copy && mkdir -p $$copy && cp -r $(LP)/rtl $(LP)/tb $$copy/ || exit 1; \
-	  expected=$$(python3 lp/cut_gate.py $$copy/rtl $$unit) || exit 1; \
+	@status=0; gates=0; \
+	for gate in $(LP_CUT_GATES); do \
+	  gates=$$((gates + 1)); \
+	  copy=$(LP)/gate_cut_$$gate; rm -rf $$copy && mkdir -p $$copy && cp -r $(LP)/rtl $(LP)/tb $$copy/ || exit 1; \
+	  expected=$$(python3 lp/cut_gate.py $$copy/rtl $$gate) || exit 1; \
 	  python3 lp/design.py design.json $$copy > $$copy/design.json || exit 1; \
 	  site=$${expected%% *}; instance=$${expected#* }; \
 	  if signoff run signoff/fde_lp.toml --only design,bench -D design_file=$$copy/design.json \
-	    --out build/signoff/lp-gate-cut-$$unit > $$copy/signoff.log 2>&1; then \
-	    echo "lp-gate-check-each: $$unit: the bench passed with the gates cut short"; status=1; continue; fi; \
+	    --out build/signoff/lp-gate-cut-$$gate > $$copy/signoff.log 2>&1; then \
+	    echo "lp-gate-check-each: $$gate: the bench passed with the gate cut short"; status=1; continue; fi; \
 	  runs=$$(grep -c 'fail run/' $$copy/signoff.log); \
-	  caught=$$(grep -c -E "fail run/.*$$site: Assertion failed in fde_tb\.$$instance[:;. ]" $$copy/signoff.log); \
-	  grep -m1 'fail run/' $$copy/signoff.log | cut -c1-170; \
+	  caught=$$(grep -c -E "fail run/.*$$site: Assertion failed in fde_tb\.$$instance: " $$copy/signoff.log); \
 	  if [ $$runs -eq 0 ] || [ $$runs -ne $$caught ]; then \
-	    echo "lp-gate-check-each: $$unit: $$runs runs failed, $$caught of them at $$site in the cut instances"; status=1; \
-	  else echo "lp-gate-check-each: $$unit: $$caught runs failed, each at $$site in a cut instance"; fi; \
-	done; exit $$status
+	    grep -m1 'fail run/' $$copy/signoff.log | cut -c1-170; \
+	    echo "lp-gate-check-each: $$gate: $$runs runs failed, $$caught of them at $$site in the cut instance"; status=1; \
+	  else echo "lp-gate-check-each: $$gate: $$caught runs failed, each at $$site in the cut instance"; fi; \
+	done; \
+	[ $$gates -eq 15 ] || { echo "lp-gate-check-each: $$gates gates listed, 15 expected"; status=1; }; \
+	exit $$status
 
 $(LP_OPEN)/sources.done: $(LP)/sources.done
 	rm -rf $(LP_OPEN) && mkdir -p $(LP_OPEN)
