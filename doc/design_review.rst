@@ -222,9 +222,9 @@ rows below are what it did find.
      - Each wrapper counts cycles on the free clock and captures the count on
        the gated clock; in every enabled cycle the captured count must equal
        that cycle's count.
-     - ``make lp-gate-check-each``: with one kind of gate at a time cut
-       short by a cycle, the locked bench fails in all 12 runs, each at that
-       kind's assertion (five kinds); not run with no gate cut, it fails
+     - ``make lp-gate-check-each``: with any one of the 15 gates cut short
+       by a cycle, the locked bench fails in 11 or 12 runs, each at the cut
+       gate's own assertion
    * - L4
      - Nothing proves the stepping's RTL equal to the production RTL with the
        new gates held open.

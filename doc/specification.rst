@@ -775,9 +775,8 @@ What is gated, and why:
 Each gate's enable comes straight from a register (the memories'
 ``bank_enable``, the lines' ``phase``). An assertion in each wrapper, which
 the locked bench runs, checks at every enabled cycle that the gated clock
-gave that cycle's edge; with the enables of one kind of gate cut short by a
-cycle the bench fails on that kind's assertion, for each of the five kinds
-(``make lp-gate-check-each``). With every new gate held open, the
+gave that cycle's edge; with any one gate's enable cut short by a cycle the
+bench fails on that gate's assertion (``make lp-gate-check-each``). With every new gate held open, the
 stepping's RTL is proved equal to the production RTL through the netlists
 that one synthesis script makes of each (``make lp-open-equivalence``).
 

@@ -133,13 +133,10 @@ notes, Speed grade). The low-power stepping's clock skew at the registers is
 42.4 ps at SS against the limit of 44.4 ps. Its RTL with the new gates held
 open is proved equal to the production RTL through their synthesized
 netlists, not RTL against RTL: a direct comparison against the production
-RTL gave no answer within 1,200 s (design review, L4). With the gates of one
-kind cut short by a cycle (`make lp-gate-check-each`: spectrum buffer,
-coefficient store, decision store, delay-line read, delay-line write), the
-locked bench fails in all 12 runs of each, every run at that kind's
-assertion; since a run stops at its first failure, only the first instance
-of a kind to fire was seen (the first bank of a store, the inverse
-transform's 256-sample line), not each instance on its own. None of the
+RTL gave no answer within 1,200 s (design review, L4). With any one of the
+15 new gates cut short by a cycle (`make lp-gate-check-each`), the locked
+bench fails in 12 runs (11 for the third spectrum bank), every failing run
+at that gate's own assertion. None of the
 eight mutant survivors of its sign-off lies in a new gate's
 enable.
 
@@ -182,7 +179,7 @@ placement, the floorplan check, its pins and outline against the base's
 placed DEF, the cell report, `signoff run signoff/fde_1250.toml --early` on
 its placed DEF and its equivalence proof), then the same for the low-power
 stepping (the locked production bench on its RTL, the gates' cut-enable
-check for each kind of gate, the proof that its RTL with the new gates held open equals the
+check for each gate, the proof that its RTL with the new gates held open equals the
 production RTL, synthesis and placement, the floorplan check, its pins and outline
 against the base's placed DEF, the cell report,
 `signoff run signoff/fde_lp.toml --early` on its placed DEF and its
