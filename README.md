@@ -28,6 +28,29 @@ Production revision (timing and functional ECOs of the base):
 
 ![Routed production layout](runs/layout_production.png)
 
+## Release 1.3
+
+Release 1.3 is commit f48c732. `make signoff SIGNOFF_FLAGS=--release` ran once
+on a clean checkout of that commit, beside the lock folder and with an empty
+HOME, in 76 minutes, and then `make handoff-all` in the same clone, in 11
+(runs/release_1_3.rst).
+
+- Base, production and speed grade: **SIGNOFF PASS fde** (29 checks
+  passed), **SIGNOFF PASS fde_eco** (30) and **SIGNOFF PASS fde_1250** (30,
+  now with sign-off's frozen check of pins and outline against the base),
+  with the release bars, at release 1.2's figures, and every own check of
+  the three passed.
+- Low-power stepping (the production revision's function with each macro
+  port's clock gated by its enable, at the production clock):
+  **SIGNOFF PASS fde_lp** (30 checks passed), with the release bars, on its
+  own layout with its patched RTL and the locked production bench, at
+  107.19 mW on the workload against the limit of 110 mW. Its own checks
+  passed: floorplan, scan shift through 16 chains, four-state checks on RTL
+  and netlist, cell report, clock report (SRAM pins within the window), and
+  the power by kind and unit.
+- Hand-off views of all four were built and checked (`make handoff-all`).
+- `signoff/pending` is empty.
+
 ## Release 1.2
 
 Release 1.2 is commit 12fe3c3. `make signoff SIGNOFF_FLAGS=--release` ran once
