@@ -53,9 +53,9 @@ then saturates. For an integer ``v`` and a shift ``k`` this is::
 The chapter on quantization methods in *Finite Precision Digital Signal
 Processing for Space Division Multiplexing* (chapter 4, fixed-point results of
 the 2x2 and 4x4 equalizers) finds rounding better than floor and ceiling, and
-filter taps loss-free from 7 bits. Our coefficients have 12 bits. *Implementation
+filter taps loss-free from 7 bits. The slice's coefficients have 12 bits. *Implementation
 of an adaptive equalizer based on machine learning* (section 4.1) uses 16-bit
-words with 15 fraction bits for the data path, which we adopt for Z, the
+words with 15 fraction bits for the data path, which the slice adopts for Z, the
 transform data, S and the soft symbols.
 
 Every saturation of one component (I or Q) at one requantization point counts
@@ -144,7 +144,7 @@ Transforms
 ----------
 
 Both transforms are 512-point radix-2^2 transforms built from nine radix-2
-butterfly stages. We describe them on an array ``x[0..511]`` that is replaced
+butterfly stages. They are described here on an array ``x[0..511]`` that is replaced
 stage by stage; a streaming pipeline computes exactly the same values.
 
 The forward transform (decimation in frequency, natural order in,

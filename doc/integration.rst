@@ -545,7 +545,7 @@ What was checked
 ----------------
 
 ``make handoff-check`` runs the checks below on the built views and fails
-when a view is missing or cannot be read. We saw each part fail once, on an
+when a view is missing or cannot be read. Each part was seen to fail once, on an
 abstract with a pin stripped of its shape, a fast model copied from the slow
 one, a SPEF without one port's net, an SDC naming a port that does not exist
 and a cut-off GDS. Sign-off itself judges the layout, the netlist and the

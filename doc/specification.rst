@@ -150,8 +150,8 @@ Decisions leave the slicer and enter the remodulator in natural order.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-The number of streaming transforms is the parameter that moves area most. We
-use two. With one transform, its six jobs a pair fill it every cycle, each hop
+The number of streaming transforms is the parameter that moves area most. The
+slice uses two. With one transform, its six jobs a pair fill it every cycle, each hop
 between dependent jobs takes 1,024 cycles or more, C2 starts at least 4,096
 cycles after P0S and the latency limit of 4,600 cycles breaks, and eight slices
 at 3,072 cycles a pair carry only 2.93 M pairs/s.
@@ -554,8 +554,8 @@ requirements' figures for IR analysis (6 mW per 256x256, 4 mW per 256x128,
 2 mW per 1R1W macro and 1 mW per 256x32). The standard cells draw 38 mW, about
 2 uA/um2 over the 28,000 um2 outside the macros.
 
-The chip feeds the block where its M9 straps cross our M8 straps. We assume
-M9 straps every 10.8 um, VDD and VSS in turn, so that each rail is fed every
+The chip feeds the block where its M9 straps cross the block's M8 straps. The
+grid assumes M9 straps every 10.8 um, VDD and VSS in turn, so that each rail is fed every
 21.6 um along each of its M8 straps. Chip integration must keep at least that
 density. These crossings are the sources in ``signoff/fde.toml`` and in the
 flow's own drop analysis.

@@ -18,7 +18,7 @@ buffer. The macros hang from the north edge with their clock pins at the top,
 so that leaf buffer stands 40 to 100 um south of the pin. Every such net of the
 tree (six level-5 nets of ``clk``, each on a BUFx4f that the tree builder had
 sized without the stub) thereby gained a wire up the channel, and all its leaf
-buffers slowed with it. We read this on the routed layout with the sign-off
+buffers slowed with it. This was read on the routed layout with the sign-off
 parasitics:
 
 .. code-block:: text
@@ -125,7 +125,7 @@ have nothing left to cover.
 New sequencer netlist
 ---------------------
 
-We also ran the new hook on the placement of the sequencer netlist that
+The new hook also ran on the placement of the sequencer netlist that
 followed on the main line, from the tree to the final report. There the tree
 builder left branch nets of 10 to 15 leaf buffers on a BUFx4f at up to 77 ps on
 the placement estimate, which is why the slew step above was added. Nine

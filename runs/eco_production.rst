@@ -62,7 +62,7 @@ Legalization with every other cell locked moved no cell of the base. Six nets
 were routed again (the three nets that the new buffers split and the three
 that they drive), and no other net's wires changed.
 
-Since no end of route 6 is setup-critical, we ran the stage once more as a
+Since no end of route 6 is setup-critical, the stage ran once more as a
 trial, not kept, with a 12 ps hold margin and 300 ps as the setup-critical
 bound. The cell-first pass then changed three cells on port paths from
 ``coef_data`` into the coefficient registers (two INVx2 to INVx1, one BUFx5 to

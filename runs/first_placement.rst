@@ -1,7 +1,7 @@
 First placement of the full RTL
 ===============================
 
-We synthesized the slice from ``rtl/`` and ran the flow through global
+The slice was synthesized from ``rtl/`` and the flow run through global
 placement and the resizer's repair (``make place``), then the floorplan check,
 setup timing at the slow corner and the early sign-off run on the placed DEF.
 The SRAM timing rests on the fakeram typical views, so every slack below is an
@@ -14,8 +14,8 @@ The first synthesis missed the clock by 731 ps by its own estimate and then
 relaxed the whole clock, so sums were built as ripple chains (a 32-bit counter
 took 1.8 ns). The cause was the bound on the reset assertion paths: synthesis
 counts a ``set_max_delay -ignore_clock_latency`` from an unclocked port from a
-late start, which left 37 ps for ``rst_n`` to the soft-symbol outputs. We now
-leave the two reset inputs out of synthesis only, and layout times them under
+late start, which left 37 ps for ``rst_n`` to the soft-symbol outputs. The two
+reset inputs are now left out of synthesis only, and layout times them under
 the SDC's bound. The clock was then met by the estimate.
 
 .. list-table::

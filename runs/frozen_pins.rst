@@ -14,8 +14,8 @@ same for ``build/lp``).
 Seen to fail
 ------------
 
-We copied the grade's final DEF (``build/grade/final.def``) and moved one
-pin, ``spec_data[0]``, by 96 nm along the south edge (``FIXED ( 78540 300 )``
+In a copy of the grade's final DEF (``build/grade/final.def``) one pin,
+``spec_data[0]``, was moved by 96 nm along the south edge (``FIXED ( 78540 300 )``
 to ``( 78636 300 )``). The frozen check alone, on the copy and on the
 original:
 

@@ -1,7 +1,7 @@
 Static drop at the chip's feed points
 =====================================
 
-The grid is judged with the chip's supply landing on our M8 straps only where
+The grid is judged with the chip's supply landing on the block's M8 straps only where
 its M9 straps cross them, not over every strap. Three grids were tried. The
 first two were judged with the flow's own analysis (``flow/final_corners.tcl``)
 at its default switching activity, which puts 261 mW into the block at the
@@ -64,5 +64,5 @@ on VDD and 8.3 mV on VSS. The same replay on the second grid read 29.7 mV,
 whole sign-off run then read 7.07 mV (1.01%) on both rails at 128.5 mW.
 
 The flow's default-activity figure rose from 7.0% to 8.0% with the macro grid,
-at hot spots in the logic that the workload does not show. We do not size the
-grid by it, and keep it in the final report only as a relative check.
+at hot spots in the logic that the workload does not show. The grid is not
+sized by it, and keep it in the final report only as a relative check.

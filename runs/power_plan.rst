@@ -43,7 +43,7 @@ Macro ports on the workload
 ---------------------------
 
 The kit's SRAM models charge every clock edge at each clock pin, whatever the enables, and
-our macro models hold their read data while a port is idle. The duty below is the share of the
+the project's macro models hold their read data while a port is idle. The duty below is the share of the
 workload's time in which the port's enable is high; for these registered enables it is the
 share of cycles in which the port is used.
 

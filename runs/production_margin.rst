@@ -1,7 +1,7 @@
 Margin of the base under the production constraints
 ====================================================
 
-We timed the routed base (route 6, ``build/fde/final.*``) under the
+The routed base (route 6, ``build/fde/final.*``) was timed under the
 production constraints, ``eco/func.sdc`` and ``eco/shift.sdc``: 10 ps of hold
 uncertainty in place of 5, and 75 ps of max transition in place of 100 on
 every net. ``make eco-margin`` ran sign-off's slack and electrical checks with

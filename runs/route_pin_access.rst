@@ -1,7 +1,7 @@
 First detailed route
 ===================
 
-We took the placed design through the clock tree, global routing and detailed
+The placed design went through the clock tree, global routing and detailed
 routing with the hooks in ``flow/`` (``cts_setup.tcl``, ``cts_finish.tcl``)
 and the stock routing steps. Global routing closed with no overflow and with
 setup met, so the run went on to detailed routing.

@@ -18,7 +18,7 @@ reproduce the review finding S1:
 Rule
 ----
 
-We replaced the grid by a rule that keeps a single plan of the inverse
+The grid was replaced by a rule that keeps a single plan of the inverse
 transform, in start order, and never holds a beat:
 
 - A pass-0 job (P0S of the oldest complete pair, else P0W of the oldest pair

@@ -2,8 +2,8 @@ Sign-off after the reset bypass and scan constraint fixes
 =========================================================
 
 The whole sign-off of route 5 (``signoff_full.rst``) failed on structure and
-crossings. We mended both at their cause and built the slice again from
-synthesis (route 6 in ``runs.csv``), then ran ``make signoff``, which runs
+crossings. Both were mended at their cause, the slice was built again from
+synthesis (route 6 in ``runs.csv``), and then ``make signoff`` ran, which runs
 the whole sign-off and the project's own checks. The excerpt of its report is
 in ``signoff_full.json``.
 

@@ -3,7 +3,7 @@ Speed grade at 0.8 ns: what limits it, and the plan
 
 The 1.25 GHz grade keeps the production revision's function, the released
 outline and the pins, and is laid out anew for a 0.8 ns clock. Before the
-first run of its flow we timed the released base layout (route 8, the layout
+first run of its flow the released base layout was timed (route 8, the layout
 of releases 1.0 and 1.1) under the grade's functional constraints
 (``grade/func.sdc``), with the SS parasitics that sign-off extracted from it in
 the release 1.1 run, and classed its 200 worst setup endpoints by unit and
