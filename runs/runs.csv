@@ -20,3 +20,11 @@ grade route 1,grade_route1.rst,GDS and whole sign-off: SIGNOFF PASS on the secon
 release 1.2 base clean checkout,release_1_2.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
 release 1.2 production clean checkout,release_1_2.rst,timing and functional ECOs to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.6,0,0,59.46,11425,3.0,10.5,15.3,305,1.14 (sign-off)
 release 1.2 speed grade clean checkout,release_1_2.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (speed-grade constraints),+25.3,0,+23.8,+7.7,0,0,61.31,12157,2.4,13.9,21.6 (clock report),330.8 (clock report),1.25 (sign-off)
+low-power attempt 1,lp_stepping.rst,GDS and whole sign-off: SIGNOFF FAIL on electrical alone (30 pins over 75 ps),sign-off (production constraints),+29.3,0,+28.6,+9.8,,,,,6.7,,,285 to 315,
+low-power attempt 2,lp_stepping.rst,routed and signed off: slack passed and electrical failed (30 pins over 75 ps),sign-off (production constraints),,,,,,,,,,,,293 to 311,
+low-power attempt 3,lp_stepping.rst,global route (stopped by the route gate: not routed),flow route gate,,,,,1 (one gcell edge),,,,,,,,
+low-power attempt 4,lp_stepping.rst,GDS and whole sign-off: every check but record passed and then the --record run,sign-off (production constraints),+31.3,0,,+7.7,0,,61.65,12291,3.27,12.16,42.4 (clock report),,
+release 1.3 base clean checkout,release_1_3.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.3 production clean checkout,release_1_3.rst,timing and functional ECOs to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.6,0,0,59.46,11425,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.3 speed grade clean checkout,release_1_3.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (speed-grade constraints),+25.3,0,+23.8,+7.7,0,0,61.31,12157,2.4,13.9,21.6 (clock report),330.8 (clock report),1.25 (sign-off)
+release 1.3 low-power stepping clean checkout,release_1_3.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+31.3,0,+27.0,+9.0 (shift +7.7),0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)
