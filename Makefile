@@ -57,8 +57,8 @@ signoff-layout: final
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a layout that passes. The production
 # revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's, the speed grade's
-# (signoff-grade, grade/grade.mk) follows that, and the low-power stepping's (signoff-lp,
-# lp/lp.mk) comes last.
+# (signoff-grade, grade/grade.mk) follows that, then the low-power stepping's (signoff-lp,
+# lp/lp.mk), and its metal revision's (signoff-metal, eco/metal.mk) comes last.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
 FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
@@ -79,6 +79,8 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-grade || { status=1; echo "signoff: signoff-grade failed"; }; \
 	echo "== signoff-lp"; \
 	$(MAKE) --no-print-directory signoff-lp || { status=1; echo "signoff: signoff-lp failed"; }; \
+	echo "== signoff-metal"; \
+	$(MAKE) --no-print-directory signoff-metal || { status=1; echo "signoff: signoff-metal failed"; }; \
 	exit $$status
 
 # CHECKS ON THE PLACED DESIGN
@@ -160,4 +162,5 @@ include eco/eco.mk
 include eco/function.mk
 include grade/grade.mk
 include lp/lp.mk
+include eco/metal.mk
 include handoff/handoff.mk

@@ -35,6 +35,14 @@ HANDOFF_GDS_lp = $(LP_FINAL_GDS)
 HANDOFF_SDC_func_lp = eco/func.sdc
 HANDOFF_SDC_shift_lp = eco/shift.sdc
 
+# The metal revision's layout is the stepping's database edited by the metal ECO (eco/metal.mk).
+HANDOFF_DB_lp_metal = $(METAL_FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF_lp_metal = $(METAL_FINAL_DEF)
+HANDOFF_NETLIST_lp_metal = $(METAL_FINAL_NETLIST)
+HANDOFF_GDS_lp_metal = $(METAL_FINAL_GDS)
+HANDOFF_SDC_func_lp_metal = eco/func.sdc
+HANDOFF_SDC_shift_lp_metal = eco/shift.sdc
+
 HANDOFF_DB ?= $(HANDOFF_DB_$(REVISION))
 HANDOFF_DEF ?= $(HANDOFF_DEF_$(REVISION))
 HANDOFF_NETLIST ?= $(HANDOFF_NETLIST_$(REVISION))
@@ -145,3 +153,4 @@ handoff-all:
 	$(MAKE) --no-print-directory handoff REVISION=production
 	$(MAKE) --no-print-directory handoff REVISION=grade
 	$(MAKE) --no-print-directory handoff REVISION=lp
+	$(MAKE) --no-print-directory handoff REVISION=lp_metal
