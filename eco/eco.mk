@@ -14,7 +14,7 @@ ECO_DEF := $(ECO_WORK)/fde_eco.def
 ECO_NETLIST := $(ECO_WORK)/fde_eco.v
 ECO_GDS := $(ECO_WORK)/fde_eco.gds
 ECO_SDC := eco/func.sdc eco/shift.sdc
-ECO_SCRIPTS := eco/eco.tcl eco/classes.tcl
+ECO_SCRIPTS := eco/eco.tcl eco/classes.tcl eco/modes.tcl
 
 # SETTINGS
 # Margins in ps. Hold repair pads only the ends under 2 ps, which the router's wires and

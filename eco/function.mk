@@ -47,7 +47,7 @@ FUNCTION_FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fde/$(FUNCTION_VARIANT)
 FUNCTION_DEF := $(PRODUCTION)/fde_production.def
 FUNCTION_NETLIST := $(PRODUCTION)/fde_production.v
 FUNCTION_GDS := $(PRODUCTION)/fde_production.gds
-FUNCTION_SCRIPTS := eco/function.tcl eco/classes.tcl
+FUNCTION_SCRIPTS := eco/function.tcl eco/classes.tcl eco/logic.tcl eco/modes.tcl
 
 # SETTINGS
 # What the change is found by: the energy registers (4 x 31 bits), the clk reset after its

@@ -49,7 +49,7 @@ METAL_FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fde/$(METAL_VARIANT)
 METAL_FINAL_DEF := $(METAL)/final.def
 METAL_FINAL_NETLIST := $(METAL)/final.v
 METAL_FINAL_GDS := $(METAL)/final.gds
-METAL_SCRIPTS := eco/metal.tcl eco/logic.tcl
+METAL_SCRIPTS := eco/metal.tcl eco/logic.tcl eco/modes.tcl
 
 # SETTINGS
 # Wires stay on M4 and below, so that the masks from V4 up are the stepping's. A net that the
