@@ -13,31 +13,7 @@ set tech [$db getTech]
 set results $::env(METAL_RESULTS)
 set reports $::env(METAL_REPORTS)
 
-# MODES
-set ::clock_tree_built 1
-set_mode func
-set_mode shift
-define_scene shift_SS -mode shift -liberty $::env(ECO_SLOW_LIBS)
-define_scene shift_FF -mode shift -liberty $::env(ECO_FAST_LIBS)
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES) -for_timing
-set_mode func
-source $::env(ECO_FUNC_SDC)
-set_propagated_clock [all_clocks]
-set_mode shift
-source $::env(ECO_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-set_mode func
-set scenes {func SS SS func FF FF shift SS shift_SS shift FF shift_FF}
-
-proc worst {side} {
-  set slack 1e9
-  foreach {mode corner scene} $::scenes {
-    set_mode $mode
-    set slack [expr {min($slack, [worst_slack -$side -scene $scene])}]
-  }
-  set_mode func
-  return $slack
-}
+source [file join [file dirname [info script]] modes.tcl]
 
 proc report_worst {stage} {
   foreach {mode corner scene} $::scenes {
