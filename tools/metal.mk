@@ -1,7 +1,7 @@
 # METAL ECO
 # The router edits the stepping's routed database, and the stock flow's GDS step streams the
 # result under the variant lp_metal.
-$(METAL_FLOW_RESULTS)/6_final.odb: $(METAL_START_DB) $(METAL_SCRIPTS) $(ECO_SDC) constraints/func.sdc \
+$(METAL_FLOW_RESULTS)/6_final.odb: $(METAL_START_STAMP) $(METAL_SCRIPTS) $(ECO_SDC) constraints/func.sdc \
   constraints/shift.sdc $(ECO_LIBERTY)/done
 	rm -rf $(METAL_FLOW_RESULTS) $(METAL_FLOW_LOGS) $(METAL_FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/fde/$(METAL_VARIANT)
 	mkdir -p $(METAL_FLOW_RESULTS) $(METAL_FLOW_LOGS) $(METAL_FLOW_REPORTS) $(FLOW_WORK)/objects/asap7/fde/$(METAL_VARIANT)
