@@ -41,8 +41,15 @@ metal-bench: $(METAL_DESIGN)
 
 # ECO
 # Results follow the flow's layout under the variant lp_metal; the hand-off files go to
-# build/lp_metal. The stepping's routed database is the start.
+# build/lp_metal. The stepping's routed database is the start. Its own make always runs, so the
+# ECO depends on a checksum of the database, which changes only with its content.
 METAL_START_DB := $(LP_FINAL_DB)
+METAL_START_STAMP := $(METAL)/start.sha
+
+$(METAL_START_STAMP): lp-final
+	@mkdir -p $(METAL)
+	@sha256sum $(METAL_START_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 METAL_FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fde/$(METAL_VARIANT)
 METAL_FLOW_LOGS := $(FLOW_WORK)/logs/asap7/fde/$(METAL_VARIANT)
 METAL_FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fde/$(METAL_VARIANT)
@@ -94,29 +101,30 @@ metal-scope-fault: $(METAL_FINAL_NETLIST)
 	@echo "metal-scope-fault: the scope check failed on the unintended ID bit, as it must"
 
 # OWN CHECKS
-# As for the stepping, on the ECO's final layout.
-METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) FLOW_VARIANT=$(METAL_VARIANT) \
-  FLOW_CONFIG=$(CURDIR)/lp/config.mk RTL_FILES="$(METAL_RTL_FILES)" \
+# As for the stepping, on the ECO's final layout, in a make whose build folder is the checks'
+# own. Only the four-state check of the RTL takes the patched RTL files.
+METAL_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL)/checks FLOW_CONFIG=$(CURDIR)/lp/config.mk \
   FUNC_SDC=eco/func.sdc SHIFT_SDC=eco/shift.sdc SYNTH_SDC=constraints/func.sdc
 METAL_PARASITICS ?= build/signoff/lp-metal/parasitics
 METAL_CHECKS = metal-scope metal-scope-fault metal-check-floorplan metal-scan-shift metal-x-check metal-cells \
   metal-clocks metal-power
 
 metal-check-floorplan:
-	$(METAL_MAKE) check-floorplan CHECKED_DEF=$(METAL_FINAL_DEF)
+	$(METAL_CHECK_MAKE) check-floorplan CHECKED_DEF=$(METAL_FINAL_DEF)
 
 metal-scan-shift:
-	$(METAL_MAKE) scan-shift CHECKED_DEF=$(METAL_FINAL_DEF) CHECKED_NETLIST=$(METAL_FINAL_NETLIST)
+	$(METAL_CHECK_MAKE) scan-shift CHECKED_DEF=$(METAL_FINAL_DEF) CHECKED_NETLIST=$(METAL_FINAL_NETLIST)
 
 metal-x-check: $(METAL)/sources.done
-	$(METAL_MAKE) x-check
-	$(METAL_MAKE) x-check-netlist X_NETLIST=$(METAL_FINAL_NETLIST)
+	$(METAL_CHECK_MAKE) x-check RTL_FILES="$(METAL_RTL_FILES)"
+	$(METAL_CHECK_MAKE) x-check-netlist X_NETLIST=$(METAL_FINAL_NETLIST)
 
 metal-cells: $(METAL_SYNTH)
-	$(METAL_MAKE) cell-report CHECKED_DEF=$(METAL_FINAL_DEF) CELL_NETLIST=$(METAL_SYNTH)
+	$(METAL_CHECK_MAKE) cell-report CHECKED_DEF=$(METAL_FINAL_DEF) CELL_NETLIST=$(METAL_SYNTH)
 
 metal-clocks:
-	$(METAL_MAKE) clock-report CLOCK_DEF=$(METAL_FINAL_DEF) CLOCK_PARASITICS=$(METAL_PARASITICS)
+	$(METAL_CHECK_MAKE) clock-report CLOCK_DEF=$(METAL_FINAL_DEF) CLOCK_PARASITICS=$(METAL_PARASITICS) \
+	  CLOCK_WORK=$(METAL)/clock_report
 
 METAL_POWER_FOLDER ?= build/signoff/lp-metal
 METAL_POWER_REPORT ?= $(METAL)/power_breakdown.rst
