@@ -13,7 +13,17 @@ the low-power stepping's patch (``lp/power_rtl.patch``) before its first
 layout, for failures at mode changes. That reading found no fault at reset,
 at ``CLEAR``, at a coefficient load while passes read, in the decision
 store's holding register, at start-up from unknown state or at the ports; the
-rows below are what it did find.
+rows below are what it did find. M1 to M6 come from a reading of the metal
+revision's patches and ECO script (``eco/lp_metal_rtl.patch``,
+``eco/lp_metal_tb.patch``, ``eco/metal.tcl``) before its first recorded ECO
+run, on a trial database of the script, for failures at reset, at
+``preset_n`` release, at scan shift and capture, and against hold at FF. It
+found the ECO's two next states equal to the patched RTL for every address,
+access, status value, ready state, ``preset_n`` and ``test_mode`` (a SAT
+proof with every register free), both new terms gated by the ``pclk`` reset,
+no scan pin, chain or spare flop touched and the 16 chains of unchanged
+length, and hold at FF on the new paths at +23.8 ps or more (the error
+register, from +42.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +263,61 @@ rows below are what it did find.
      - Kept; the two 64-sample lines pass ``GATED(1'b0)`` and the power run
        shows their pins ungated (specification, Low-power stepping).
      - ``make lp-power`` (macro clock pins by pin)
+   * - M1
+     - Two nets that the metal ECO taps are driven by x1 cells and grow by
+       12 to 15 um to the nearest spare group. The router's extraction puts
+       them at 72.8 ps (the next state of an ``ID`` bit, from an OAI21x1) and
+       69.7 ps (a4 + ... + a9, from an OR3x1), the worst data transitions of
+       the layout, against the 75 ps limit and the stepping's repair aim of
+       60 ps.
+     - minor
+     - No fix within the rules: no cell may be resized, the nearest spare
+       group already takes the load, and the other copies of both terms
+       reach M5, so tapping them would change a frozen mask. The ECO log
+       now prints the worst transition of every net it touched, and the
+       stage fails on any net over the limit.
+     - ``make metal-eco`` (log), sign-off ``electrical`` of
+       ``fde_lp_metal``
+   * - M2
+     - The ECO script only printed its figures. A frozen wire rerouted, a
+       cell moved, a routing or antenna violation, a slew or timing miss
+       would still have written the database, and the hand-off could be
+       built from it before sign-off ran.
+     - major
+     - Fixed: the script stops with an error, before writing anything, on
+       any of these. Seen to fail with the top ECO layer set to M3 (one net
+       with changed wire from M3 up, 13 slew misses).
+     - ``make metal-eco``; run record "Metal revision: ECO on the low-power
+       stepping"
+   * - M3
+     - The script took dont_touch off every spare, tie cell and tie net and
+       set it again only on the 12 spares it used, so a later repair could
+       resize or remove the 708 others.
+     - minor
+     - Fixed: all of them are dont_touch again, and the log counts them.
+     - ``make metal-eco`` (780 spare and tie cells kept)
+   * - M4
+     - The search for a register's cut point passes buffers without
+       checking their loads. A buffer that also drives another register
+       (61 such D nets exist) would carry the new term into that register.
+     - minor
+     - Fixed: the search stops with an error on a net with a second load.
+       Not triggered by this change.
+     - ``make metal-scope`` (exactly two next states differ)
+   * - M5
+     - The bench does not see ``apb_slverr`` held low while ``preset_n``
+       holds the slave in reset: an RTL that loads the error in reset passes
+       every run.
+     - minor
+     - Fixed: a ``pclk`` monitor in the metal bench checks that
+       ``apb_slverr`` is low after every edge in the reset window. Seen to
+       fail on that mutant, and to pass on the patched RTL and the trial
+       netlist.
+     - ``make metal-bench``
+   * - M6
+     - ``apb_slverr`` falls at the ``pclk`` edge after ``preset_n`` is
+       asserted, while ``apb_ready`` falls at once, in every revision.
+     - minor
+     - None: APB4 samples the error only with ``apb_ready``. The interface
+       note now says when each falls.
+     - Interface note, Registers

@@ -12,7 +12,8 @@ layout, ``grade``, is the production revision's function laid out anew for
 ``clk`` at 1.25 GHz, in the same outline and pins. A fourth, the low-power
 stepping ``lp``, is the production revision's function at the production
 clock, laid out anew with the macros' clocks gated, in the same outline and
-pins.
+pins. Its metal revision ``lp_metal`` changes two register rules in metal
+alone, on the stepping's base layers.
 
 Telling the revisions apart
 ---------------------------
@@ -61,6 +62,66 @@ OAI22x1 and two DFFHQNx1 flops, all RVT, named ``spare_G_0`` to
 ``spare_tie_net_G`` of the tie cell ``spare_tie_G`` (TIELOx1). They are
 marked do-not-touch, and the flops are out of scan.
 
+Metal revision
+--------------
+
+The metal revision is the low-power stepping with a new ``ID``, 0x46444533,
+and with ``apb_slverr`` on a write to a read-only register (interface note,
+Revisions). Software tells the revisions apart by ``ID`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - revision
+   * - 0x46444531
+     - base
+   * - 0x46444532
+     - production, speed grade or low-power stepping (the chip's build, not
+       software, knows which)
+   * - 0x46444533
+     - metal revision of the low-power stepping
+
+A driver that writes only ``CONTROL`` sees no difference. One that writes a
+read-only register, for example to clear a status word by writing it, gets an
+error response from the metal revision, and the write has no effect in every
+revision. The ports, pins, outline, clock tree, power and timing at the ports
+are the stepping's.
+
+Masks. The ECO changed wires on M1 to M4 and vias V0 to V3 only. The base
+layers, every cell, the fill, the clock tree, and all wires and vias from V4
+up are the released stepping's, which sign-off's ``frozen`` check compares
+(``make signoff-metal``). A respin from the stepping therefore replaces the
+masks of M1, M2, M3, M4, V0, V1, V2 and V3.
+
+Spares. The change used 12 of the 720 spare cells; their tie cells stay and
+still hold the unused spares of their groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares used
+     - left in the group
+   * - 2, at (72, 13) um, beside the register slave
+     - ``spare_2_0`` and ``spare_2_1`` (INVx2), ``spare_2_4`` and
+       ``spare_2_5`` (NAND2x1), ``spare_2_6`` and ``spare_2_7`` (NOR2x1),
+       ``spare_2_9`` (OAI22x1)
+     - two BUFx2, one AOI22x1, two DFFHQNx1
+   * - 15, at (158, 36) um
+     - ``spare_15_2`` and ``spare_15_3`` (BUFx2)
+     - all but the two buffers
+   * - 25, at (162, 60) um, beside the read data registers
+     - ``spare_25_1`` (INVx2), ``spare_25_5`` (NAND2x1), ``spare_25_9``
+       (OAI22x1)
+     - one INVx2, two BUFx2, one NAND2x1, two NOR2x1, one AOI22x1, two
+       DFFHQNx1
+
+The other 57 groups are untouched. In all, 708 spares are left: 117 INVx2,
+118 BUFx2, 117 NAND2x1, 118 NOR2x1, 60 AOI22x1, 58 OAI22x1 and 120 DFFHQNx1.
+A later change in group 2 has no NAND2 or NOR2 left there and should take
+group 1 or 3, about 28 um away.
+
 Speed grade
 -----------
 
@@ -100,7 +161,7 @@ part with the grade's views.
 Hand-off views
 --------------
 
-``make handoff REVISION=base`` (or ``production``, ``grade`` or ``lp``) builds the views from the
+``make handoff REVISION=base`` (or ``production``, ``grade``, ``lp`` or ``lp_metal``) builds the views from the
 revision's final layout into ``build/handoff/REVISION/`` and then runs
 ``make handoff-check`` on them. None of them is kept in the repository.
 

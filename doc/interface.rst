@@ -57,7 +57,8 @@ bus ascend from west to east.
    * - ``apb_slverr``
      - out
      - 1
-     - error on an unmapped address
+     - error on an unmapped address, and in the metal revision on a write
+       to a read-only register
    * - ``spec_valid``
      - in
      - 1
@@ -204,8 +205,12 @@ was released fewer than four ``pclk`` edges earlier (two for the
 synchronizer, one for the response register). ``rst_n`` does not stall APB
 accesses.
 ``apb_slverr`` is high with ``apb_ready`` for an address of 0x030 or above.
-Writes to read-only registers are ignored without an error. ``apb_prot`` is
-not used.
+Writes to read-only registers are ignored without an error, except in the
+metal revision of the low-power stepping, where a write to any address but
+``CONTROL`` is answered with ``apb_slverr`` high (see Revisions below).
+``apb_slverr`` is meaningful only with ``apb_ready``: when ``preset_n`` is
+asserted in an access phase, ``apb_ready`` falls at once and ``apb_slverr``
+at the next ``pclk`` edge. ``apb_prot`` is not used.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +223,8 @@ not used.
      - ``ID``
      - RO
      - 0x46444531 in the base revision, 0x46444532 in the production
-       revision and the speed grade
+       revision, the speed grade and the low-power stepping, 0x46444533 in
+       the stepping's metal revision
    * - 0x004
      - ``CONTROL``
      - W
@@ -328,7 +334,10 @@ differ (specification, Speed grade). The low-power stepping is the production
 revision's function in a layout of its own at the production clock, with the
 macros' clocks gated by their ports' enables: its registers, ports, cycle
 behavior and timing at the ports are the production revision's, and software
-cannot tell the two apart (specification, Low-power stepping).
+cannot tell the two apart (specification, Low-power stepping). The metal
+revision is the low-power stepping changed in metal alone: its ``ID`` differs,
+and a write to a read-only register is answered with an error
+(specification, Metal revision). Everything else is the stepping's.
 
 .. list-table::
    :header-rows: 1
@@ -338,16 +347,39 @@ cannot tell the two apart (specification, Low-power stepping).
      - production
      - speed grade
      - low-power stepping
+     - metal revision
    * - ``ID``
      - 0x46444531
      - 0x46444532
      - 0x46444532
      - 0x46444532
+     - 0x46444533
    * - ``ERROR_P0S``, ``ERROR_P0W``, ``ERROR_C1``, ``ERROR_C2``
      - keep the last job's figure across ``CLEAR``
      - set to zero by ``CLEAR``, like the counters
      - as production
      - as production
+     - as production
+   * - ``apb_slverr`` on a write to ``ID`` or to 0x008 to 0x02C
+     - low: the write is ignored
+     - as base
+     - as base
+     - as base
+     - high with ``apb_ready``: the write is ignored
+
+In the metal revision ``apb_slverr`` is high with ``apb_ready`` for:
+
+- a read or a write of an address of 0x030 or above, as in every revision;
+- a write to ``ID`` (0x000) or to any word from 0x008 to 0x02C, whatever its
+  data and strobes.
+
+A write to ``CONTROL`` (0x004) and a read of any address below 0x030 complete
+without error, as before. An errored write has no effect: it clears nothing,
+and every register reads as if the write had not been made. Like the other
+responses, the error is decided in the setup phase and is given with
+``apb_ready``, so an access in the first cycle after ``preset_n`` is
+released, which waits for ``apb_ready``, gets the same answer as any other.
+Software tells the revisions apart by ``ID``.
 
 In the production revision, the speed grade and the low-power stepping an
 error energy reads zero

@@ -795,6 +795,55 @@ workload, of which the macro clock pins 25.65 mW; setup +31.3 ps at SS, hold
 at the registers 42.4 ps at SS against the limit of 44.4 ps; SRAM pins at 318.6 to
 352.1 ps at SS against registers at 282.2 to 324.6 ps, within the window.
 
+Metal revision
+--------------
+
+The metal revision (``fde_lp_metal``) is the low-power stepping with two
+changes to the register slave, made after the stepping's base layers are
+fixed, in metal alone:
+
+- a write to a read-only register (``ID`` and 0x008 to 0x02C) is answered with
+  ``apb_slverr``, as an access of 0x030 or above already is, so that the
+  chip's interconnect reports a driver's stray write to software;
+- ``ID`` reads 0x46444533, so that software can tell this revision from the
+  production revision and the stepping.
+
+The RTL and testbench changes are ``eco/lp_metal_rtl.patch`` and
+``eco/lp_metal_tb.patch``, applied by make to a copy on top of the stepping's
+sources. In the RTL the error's next state gains the term "write, and the
+word is not ``CONTROL``". The bench's new checks are listed in
+``tb/README.rst``.
+
+The layout is the stepping's routed database, edited by a script
+(``eco/metal.tcl``, ``make metal-eco``). No cell is added, removed, resized or
+moved. The new logic is built from the stepping's spare cells, which are
+disconnected from their tie cells and wired to the register slave's nets:
+
+- Error: the response's next state R (that of ``ready_register``), the
+  inverted write strobe and the address decode give
+  R * W * not(word 1), where word 1 is a2 with a3 to a11 at 0. The old next
+  state already holds every unmapped word, so the mapped words decide. Six
+  spares of the group nearest the error register make it and join it to the
+  old next state through an OAI22 whose lower inputs take the old next state
+  inverted.
+- ``ID`` bit 0: the next state of a read data bit that reads 1 in the old ID
+  is, at word 0, "read access, no reset"; at the status words one of a3, a4
+  and a5 is 1, and at word 1 and the unmapped words it is 0. The new term is
+  that next state * not(a3) * not(a4 + a5). Three spares near the bit's
+  register and two spare buffers that carry the decode's nets over 30 um
+  make it.
+
+Every new wire lies on M4 or below, so that the masks from V4 up, the base
+layers and the fill stay as released, and a respin replaces only the masks
+of M1 to M4 and V0 to V3. The script takes the nearest spare of each kind,
+takes decode nets without wire above M4 where the decode has them (a net that
+gains a pin is routed again whole), and reaches a net farther than 20 um
+through a spare buffer rather than load the decode's own driver. The script
+fails if a needed term cannot be found in the decode. Sign-off's ``frozen``
+check compares the result with the stepping's released layout, and an own
+proof (``make metal-scope``) shows that only the error register and ``ID`` bit
+0 change their next state against the stepping's netlist.
+
 Verification
 ------------
 

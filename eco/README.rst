@@ -254,3 +254,104 @@ checks after reset on the patched RTL and the final netlist).
      - functional ECO netlist with one ``AND2x2`` of the forward transform's
        twiddle multiplier turned into an ``OR2x2``
      - 17 ``MISS ... differs and is not an intended point`` lines, exit 1
+
+Metal revision
+==============
+
+The metal revision changes the low-power stepping after its base layers are
+fixed, in metal alone (specification, Metal revision): ``ID`` reads
+0x46444533, and a write to a read-only register is answered with
+``apb_slverr``. The stepping's RTL, flow and scripts stay as they are, so
+``make`` still rebuilds its released database, and the change is a script on
+that database.
+
+Patches
+-------
+
+``lp_metal_rtl.patch`` adds the write term to the error's next state and
+changes the ID constant. ``lp_metal_tb.patch`` adds the bench's checks of the
+new rule (``tb/README.rst``, Metal revision). ``make metal-sources`` copies
+``rtl/`` and ``tb/`` to ``build/lp_metal``, applies the production, stepping
+and metal patches there in that order, and writes the design description of
+the copies. ``make metal-synth`` synthesizes the patched RTL as the stepping's
+is, for sign-off's equivalence check, and ``make metal-bench`` runs every run
+of the patched bench on the patched RTL, as CI does.
+
+Stage
+-----
+
+``metal.tcl`` runs in the router on the stepping's ``6_final.odb`` and finds
+everything by query. ``logic.tcl`` holds the net-value queries that it shares
+with ``function.tcl``, and ``modes.tcl`` the two modes at both corners that
+all three ECO scripts time.
+
+- The cut point of each register whose next state changes is its D pin, or
+  the input of the buffers ahead of it while the net between reaches M5 and
+  has no other load.
+- The terms are found by their function: the decode nets of the address bits
+  by 1,024-row truth tables over ``apb_addr[11:2]`` (a net that depends on
+  anything else has no table), the inverted write strobe by a table over
+  ``apb_write``, the response by name (the D pin of ``ready_register``).
+  Of the nets that compute a term, one without wire above M4 is taken, the
+  one nearest the cut point; where none has, the complement through a spare
+  inverter. A net farther than ``METAL_TAP_UM`` from the cut point is reached
+  through a spare buffer beside its nearest pin.
+- Each gate is the nearest free spare of its kind (every input still on the
+  group's tie net). Its inputs leave the tie net, and its output gets a new
+  net named ``metal_*``.
+- The new next state is the old one OR NOR(p, q), by an OAI22 whose lower
+  inputs take the old next state inverted.
+
+Nets whose pins changed lose their wires and are routed again alone, on M2
+to M4, with antennas cured by metal bridges; fill and cells stay. The script
+stops with an error, before it writes anything, if a cell was added,
+removed, moved or resized, if any wire or via from V4 up changed on any net,
+or on a routing or antenna violation, a slew miss or a timing miss. It
+prints the worst transition of every net that it touched, and sets
+dont_touch again on every spare, tie cell and tie net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - value
+     - meaning
+   * - ``METAL_TOP_LAYER``
+     - M4
+     - highest layer of the change; the masks above stay as released
+   * - ``METAL_TAP_UM``
+     - 20 um
+     - distance beyond which a tapped net is reached through a spare buffer
+   * - ``METAL_ID_OLD``, ``METAL_ID_NEW``
+     - 0x46444532, 0x46444533
+     - the ID words; a bit may only be set
+
+Checks
+------
+
+``signoff/fde_lp_metal.toml`` is the metal revision's sign-off
+configuration. It includes the stepping's locked limits unchanged, names the
+patched RTL and bench, takes the patched RTL's synthesis for its equivalence
+check, and compares the ECO's layout with the stepping's final DEF under
+``[frozen]``: base layers (every cell and the fill in place), clock tree,
+pins, pin order and outline, and the wires and vias on V4 and M5 to M8.
+``make signoff-metal`` runs it and then the own checks: ``metal-scope`` (the
+ECO's netlist against the stepping's, with ``tools/eco_scope.py``: exactly
+the next states of ``u_regs.apb_slverr`` and ``u_regs.apb_rdata[0]`` differ),
+``metal-scope-fault`` (the same sweep with only the error register named as
+intended, which must fail on the ID bit), and the stepping's floorplan, scan
+shift, four-state, cell, clock and power checks on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ECO stage
+     - ``METAL_TOP_LAYER=M3``, so that wire on M4 counts as frozen
+     - ``Error: ... metal ECO: wire from M3 up changed, slew misses``, exit 1,
+       no database written
+   * - ``metal-scope``
+     - the ID bit left out of the intended points (``make metal-scope-fault``)
+     - ``MISS u_regs.apb_rdata[0]... differs and is not an intended point``
