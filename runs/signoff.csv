@@ -91,3 +91,26 @@ fde_lp,setup_slack_ns,0.031315
 fde_lp,synth_cells,59956
 fde_lp,timed_endpoints,52032
 fde_lp,wire_length_um,396553
+fde_lp_metal,bench_boundary_cost_cycles,2445
+fde_lp_metal,bench_boundary_cost_cycles_2618,2095
+fde_lp_metal,bench_boundary_cost_cycles_3000,1437
+fde_lp_metal,bench_boundary_cost_cycles_5000,0
+fde_lp_metal,bench_boundary_interval_cycles,4493
+fde_lp_metal,bench_cycles_per_pair,2048
+fde_lp_metal,bench_idle_hold_cycles,0
+fde_lp_metal,bench_last_beat_wait_cycles,0
+fde_lp_metal,bench_latency_cycles,4164
+fde_lp_metal,bench_periodic_hold_cycles,0
+fde_lp_metal,cell_area_um2,12290.8
+fde_lp_metal,core_area_um2,39651.2
+fde_lp_metal,die_area_um2,40800.8
+fde_lp_metal,excepted_endpoints,1308
+fde_lp_metal,exceptions,16
+fde_lp_metal,hold_slack_ns,0.007819
+fde_lp_metal,max_delays_ns,15.8888
+fde_lp_metal,period_ns,0.8888
+fde_lp_metal,power_mw,107.19
+fde_lp_metal,setup_slack_ns,0.031315
+fde_lp_metal,synth_cells,59658
+fde_lp_metal,timed_endpoints,52032
+fde_lp_metal,wire_length_um,396769
