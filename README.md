@@ -18,7 +18,10 @@ low-power stepping carries the production revision's function at the
 production clock in a layout of its own, with each macro port's clock gated
 by its enable, in the same outline and pins, at 107.2 mW on the workload
 against 130.8 mW ([runs/layout_lp.png](runs/layout_lp.png),
-runs/lp_stepping.rst).
+runs/lp_stepping.rst). Its metal revision changes the stepping in metal
+alone, with 12 of its spare cells and wires on M4 and below: a write to a
+read-only register is answered with `apb_slverr`, and `ID` reads 0x46444533
+(runs/metal_eco3.rst).
 
 Base revision (engineering samples):
 
@@ -102,31 +105,31 @@ layout and the production layout before the functional ECO.
 SRAM timing and power rest on the kit's typical-only fakeram views, so those
 figures are estimates.
 
-| target | limit | base | production | speed grade | low-power stepping | run |
-|---|---|---|---|---|---|---|
-| throughput | 2,048 cycles a pair | 2,048 | same RTL | 2,048, bench at 0.8 ns | 2,048, production bench | bench `workload` |
-| latency, last bin offered to last soft symbol | 4,600 cycles | 4,444 worst, 4,164 at full load | same RTL | 4,444 worst, 4,164 at full load, bench at 0.8 ns | 4,164 at full load, production bench | bench, all runs; model search 4,460 |
-| soft symbols against the model | bit-exact | 12 of 12 runs on RTL and netlists | 12 of 12 runs of the patched bench on the patched RTL and netlists | 12 of 12 runs of the patched bench at 0.8 ns on the patched RTL and netlists | 12 of 12 runs of the production bench on its RTL and netlists | bench, gatesim |
-| registers of the revision | interface note, Revisions | `ID` 0x46444531, energies kept across `CLEAR` | `ID` 0x46444532, energies zeroed by `CLEAR`, the clear winning a meet at one edge | as production | as production | bench `registers`, `reset_clk`, `reset_apb` |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 888.8 ps (grade 800 ps) | +35.4 ps | +35.4 ps | +25.3 ps | +31.3 ps | slack |
-| hold at SS, FF; 5 ps (base) and 10 ps (production, grade) uncertainty | 0 | +24.8 ps, +5.5 ps | +19.9 ps, +4.6 ps | +23.8 ps, +7.7 ps | +27.0 ps, +7.7 ps | slack |
-| port budgets | 356 ps, coefficients 400 ps (grade 320 ps, 360 ps); APB 2.5 ns | met | met | met | met | slack |
-| max transition, clock nets included | 100 ps (base), 75 ps (production, grade) | met | met | met (worst 70.7 ps) | met | electrical |
-| SLVT cells | 35% at most | 10.5% | 10.5% | 13.9% | 12.2% | `make cell-report`, `make grade-cells` |
-| hold buffers | 10% of cell area at most | 3.0% | 3.0% | 2.4% | 3.3% | `make cell-report`, `make grade-cells` |
-| outline | 2:1 at 54% | 285.66 x 142.83 um; floorplan 54.3% (layout 59.5%) | the base's, frozen | the base's; floorplan 54.3% (layout 61.3%) | the base's; floorplan 54.2% (layout 61.7%) | `make cell-report`, goals, frozen |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | routing |
-| static IR drop | 2% a rail | 1.14% | 1.14% | 1.25% at the grade's power | 1.07% | ir |
-| pins | south edge, spine order | met | frozen | the base's, pin for pin | the base's, pin for pin | `make check-floorplan`, frozen |
-| scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | 16 chains shift their pattern | 16 chains shift their pattern; 120 spare flops out of scan | `make scan-shift`, `make function-scan-shift`, `make grade-scan-shift`, `make eco-equivalence`, `make function-scope` |
-| DRC, LVS | clean | clean | clean | clean | clean | drc, lvs |
-| equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | placed netlist = its RTL; final = its synthesis; its RTL with the new gates held open = the production RTL (each synthesized, each netlist against its RTL, the two netlists against each other both ways) | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence`, `make lp-open-equivalence` |
-| ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | - (laid out anew) | - (laid out anew) | `make eco-moved`, `make function-moved`, frozen |
-| ECO: tree, macros, pins, grid | frozen | - | unchanged | - | - | frozen, `make eco-unchanged` |
-| clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.8 ps; 13 to 30 ps (SS) | 21.6 ps; 2 to 23 ps (SS) | 42.4 ps; SRAM pins 318.6 to 352.1 ps against registers 282.2 to 324.6 ps (SS) | `make clock-report`, `make grade-clocks` |
-| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | 60,095 synthesized, 97,865 placed | 59,956 synthesized, 99,133 placed logic cells | size, placement |
-| coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench at 0.8 ns: 99.8%, 99.2%; 26 of 30, 16 of 20 | its RTL and the production bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
-| power, workload at TT (estimate) | none | 130.8 mW | 130.8 mW | 143.2 mW at 1.25 GHz | **107.2 mW** (limit 110) | power |
+| target | limit | base | production | speed grade | low-power stepping | metal revision | run |
+|---|---|---|---|---|---|---|---|
+| throughput | 2,048 cycles a pair | 2,048 | same RTL | 2,048, bench at 0.8 ns | 2,048, production bench | 2,048, metal bench | bench `workload` |
+| latency, last bin offered to last soft symbol | 4,600 cycles | 4,444 worst, 4,164 at full load | same RTL | 4,444 worst, 4,164 at full load, bench at 0.8 ns | 4,164 at full load, production bench | 4,164 at full load, metal bench | bench, all runs; model search 4,460 |
+| soft symbols against the model | bit-exact | 12 of 12 runs on RTL and netlists | 12 of 12 runs of the patched bench on the patched RTL and netlists | 12 of 12 runs of the patched bench at 0.8 ns on the patched RTL and netlists | 12 of 12 runs of the production bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | bench, gatesim |
+| registers of the revision | interface note, Revisions | `ID` 0x46444531, energies kept across `CLEAR` | `ID` 0x46444532, energies zeroed by `CLEAR`, the clear winning a meet at one edge | as production | as production | `ID` 0x46444533, `apb_slverr` on writes to read-only registers | bench `registers`, `reset_clk`, `reset_apb` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 888.8 ps (grade 800 ps) | +35.4 ps | +35.4 ps | +25.3 ps | +31.3 ps | +31.3 ps | slack |
+| hold at SS, FF; 5 ps (base) and 10 ps (production, grade) uncertainty | 0 | +24.8 ps, +5.5 ps | +19.9 ps, +4.6 ps | +23.8 ps, +7.7 ps | +27.0 ps, +7.7 ps | +27.0 ps, +7.8 ps | slack |
+| port budgets | 356 ps, coefficients 400 ps (grade 320 ps, 360 ps); APB 2.5 ns | met | met | met | met | met | slack |
+| max transition, clock nets included | 100 ps (base), 75 ps (production, grade) | met | met | met (worst 70.7 ps) | met | met (worst 72.8 ps in the ECO's own extraction, on a tapped net) | electrical |
+| SLVT cells | 35% at most | 10.5% | 10.5% | 13.9% | 12.2% | 12.2% | `make cell-report`, `make grade-cells` |
+| hold buffers | 10% of cell area at most | 3.0% | 3.0% | 2.4% | 3.3% | 3.3% | `make cell-report`, `make grade-cells` |
+| outline | 2:1 at 54% | 285.66 x 142.83 um; floorplan 54.3% (layout 59.5%) | the base's, frozen | the base's; floorplan 54.3% (layout 61.3%) | the base's; floorplan 54.2% (layout 61.7%) | the stepping's, frozen | `make cell-report`, goals, frozen |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the ECO's wires on M2 to M4 | routing |
+| static IR drop | 2% a rail | 1.14% | 1.14% | 1.25% at the grade's power | 1.07% | 1.07% | ir |
+| pins | south edge, spine order | met | frozen | the base's, pin for pin | the base's, pin for pin | the stepping's, frozen | `make check-floorplan`, frozen |
+| scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | 16 chains shift their pattern | 16 chains shift their pattern; 120 spare flops out of scan | 16 chains shift their pattern; no scan pin touched | `make scan-shift`, `make function-scan-shift`, `make grade-scan-shift`, `make eco-equivalence`, `make function-scope` |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | drc, lvs |
+| equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | placed netlist = its RTL; final = its synthesis; its RTL with the new gates held open = the production RTL (each synthesized, each netlist against its RTL, the two netlists against each other both ways) | final = its patched RTL (synthesized, and as RTL); only the error and `ID` bit 0 differ from the stepping's netlist | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence`, `make lp-open-equivalence` |
+| ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | - (laid out anew) | - (laid out anew) | 0 added, moved, resized or removed; 12 spares rewired, 26 nets routed again, 216.5 um of wire | `make eco-moved`, `make function-moved`, frozen |
+| ECO: tree, macros, pins, grid | frozen | - | unchanged | - | - | base layers, fill, tree, pins and every wire and via from V4 up unchanged | frozen, `make eco-unchanged` |
+| clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.8 ps; 13 to 30 ps (SS) | 21.6 ps; 2 to 23 ps (SS) | 42.4 ps; SRAM pins 318.6 to 352.1 ps against registers 282.2 to 324.6 ps (SS) | the stepping's tree: 42.4 ps; SRAM pins 318.6 to 352.1 ps | `make clock-report`, `make grade-clocks` |
+| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | 60,095 synthesized, 97,865 placed | 59,956 synthesized, 99,133 placed logic cells | the stepping's 99,133 placed logic cells | size, placement |
+| coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench at 0.8 ns: 99.8%, 99.2%; 26 of 30, 16 of 20 | its RTL and the production bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
+| power, workload at TT (estimate) | none | 130.8 mW | 130.8 mW | 143.2 mW at 1.25 GHz | **107.2 mW** (limit 110) | 107.2 mW (limit 110) | power |
 
 The size target is the requirements' estimate of about 50,000 cells; the
 locked limit is a ceiling. The count lies above the estimate because the two
