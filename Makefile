@@ -16,18 +16,56 @@ SYNTH_SDC ?= $(FUNC_SDC)
 .DELETE_ON_ERROR:
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so that one report shows all of them.
-CI_STEPS = model-test front-end production-bench place check-floorplan cell-report early equivalence \
-  grade-bench grade-place grade-check-floorplan grade-frozen grade-cells grade-early grade-equivalence \
-  lp-bench lp-gate-check-each lp-open-equivalence lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence
+# The steps run in chains side by side. A chain runs its steps in order and goes on after a
+# failure. No two chains write the same build or sign-off folder.
+CI_CHAINS = base grade lp front-end gates
+CI_STEPS_base = place check-floorplan cell-report early equivalence production-bench metal-bench lp-open-equivalence
+CI_STEPS_grade = grade-place grade-check-floorplan grade-frozen grade-cells grade-early grade-equivalence grade-bench
+CI_STEPS_lp = lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence lp-bench
+CI_STEPS_front-end = model-test front-end
+CI_STEPS_gates = lp-gate-check-each
+CI_STEPS = $(foreach chain,$(CI_CHAINS),$(CI_STEPS_$(chain)))
 
+# Cores of each chain, 10 in all. Sign-off takes every core that it can see, so taskset holds
+# each chain to cores of its own, and synthesis, layout and equivalence get as many threads.
+CI_CORES_base = 2
+CI_CORES_grade = 1
+CI_CORES_lp = 1
+CI_CORES_front-end = 3
+CI_CORES_gates = 3
+
+# The frozen checks read the base's placed DEF, so they wait until the base placement has ended.
+CI_AFTER_PLACE = grade-frozen lp-frozen
+CI_LOGS = build/ci
+
+# The patched sources that several chains read are made once, before the chains start. Each
+# step writes its own log, and the logs are printed in the order of CI_STEPS once all have ended.
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
+	$(MAKE) --no-print-directory $(PRODUCTION)/sources.done $(LP)/sources.done $(GRADE_DESIGN) \
+	  > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; echo "ci: the patched sources failed"; }; \
+	first=0; \
+	$(foreach chain,$(CI_CHAINS), \
+	  cpus=$$first-$$((first + $(CI_CORES_$(chain)) - 1)); first=$$((first + $(CI_CORES_$(chain)))); \
+	  ( for step in $(CI_STEPS_$(chain)); do \
+	      if [[ " $(CI_AFTER_PLACE) " == *" $$step "* ]]; then \
+	        until [ -f $(CI_LOGS)/place.status ]; do sleep 5; done; fi; \
+	      start=$$SECONDS; \
+	      taskset -c $$cpus $(MAKE) --no-print-directory $$step THREADS=$(CI_CORES_$(chain)) > $(CI_LOGS)/$$step.log 2>&1; \
+	      status=$$?; \
+	      echo $$status > $(CI_LOGS)/$$step.status; \
+	      echo "ci: $$step $$([ $$status -eq 0 ] && echo passed || echo failed) in $$((SECONDS - start)) s"; \
+	    done; \
+	    echo "ci: chain $(chain) ended at $$SECONDS s" ) & ) \
+	echo "ci: $(words $(CI_CHAINS)) chains on $$first cores"; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  echo "== $$step"; cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	for step in $$failures; do echo "ci: $$step failed"; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
