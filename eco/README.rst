@@ -355,3 +355,8 @@ shift, four-state, cell, clock and power checks on the ECO's layout.
    * - ``metal-scope``
      - the ID bit left out of the intended points (``make metal-scope-fault``)
      - ``MISS u_regs.apb_rdata[0]... differs and is not an intended point``
+   * - ``metal-scope``
+     - the ECO's netlist with one ``AND2x2`` of the multiply array turned into
+       an ``OR2x2`` (a copy, run once by hand)
+     - 48 ``MISS ... differs and is not an intended point`` lines, for bits of
+       ``u_mul_array.ay_re`` and ``ay_im``, exit 1
