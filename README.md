@@ -156,7 +156,11 @@ rtl check pairs the sequencer's job-queue index bits only through
 +7.7 ps of hold at FF and its worst transition at 70.7 ps of 75, and its
 bench and mutants are the production revision's, run at 0.8 ns (testbench
 notes, Speed grade). The low-power stepping's clock skew at the registers is
-42.4 ps at SS against the limit of 44.4 ps. Its RTL with the new gates held
+42.4 ps at SS against the limit of 44.4 ps; its late end comes from the 15
+new gates' clock pins on six branch nets and its early end from one leaf
+group a stage nearer the root, and its 10,237 cells over production's are
+mostly placement and slew buffers for the 75 ps limit (runs/lp_clock_cells.rst,
+which also gives the next layout's changes). Its RTL with the new gates held
 open is proved equal to the production RTL through their synthesized
 netlists, not RTL against RTL: a direct comparison against the production
 RTL gave no answer within 1,200 s (design review, L4). With any one of the
@@ -164,7 +168,11 @@ RTL gave no answer within 1,200 s (design review, L4). With any one of the
 bench fails in 12 runs (11 for the third spectrum bank), every failing run
 at that gate's own assertion. None of the
 eight mutant survivors of its sign-off lies in a new gate's
-enable.
+enable. In the metal revision two nets that the ECO taps, driven by x1
+cells, reach 72.8 ps and 69.7 ps of transition in the ECO's own extraction,
+against 75 ps, and no rule-abiding change lowers them (design review, M1).
+Its error checks in mid-traffic run at one point of the workload, not at
+random phases (tb/README.rst, Metal revision).
 
 ## Layout of the repository
 
@@ -176,12 +184,12 @@ enable.
 | `tb/`, `tests/` | the self-checking testbench, generated test cases, unit tests |
 | `constraints/` | `func.sdc` and `shift.sdc` of the base |
 | `flow/` | flow configuration and hooks: outline, macros, pins, grid, scan, clock tree |
-| `eco/` | the production revision: timing ECO, functional ECO, their constraints and the RTL and bench patches |
+| `eco/` | the production revision (timing ECO, functional ECO, their constraints, RTL and bench patches) and the low-power stepping's metal revision (its ECO script, patches and make targets) |
 | `grade/` | the 1.25 GHz speed grade: its constraints, flow settings, design description and make targets |
 | `lp/` | the low-power stepping: its RTL patch, flow settings, design description and make targets |
 | `handoff/` | scripts that write and check the hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of both revisions, the speed grade and the low-power stepping, and the locked limits |
+| `signoff/` | sign-off configurations of both revisions, the speed grade, the low-power stepping and its metal revision, and the locked limits |
 | `scripts/` | the project's own checks |
 | `runs/` | run records and pictures |
 
@@ -193,23 +201,31 @@ synthesis, layout, simulation and equivalence tools named in
 and pytest, and the installed `signoff` command, which is the project's
 sign-off.
 
-The test command is `make ci`. It runs the model's tests and the schedule
-search's tests, the front-end sign-off checks
-(`signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants`),
-the patched testbench of the production revision on the patched RTL
-(`make production-bench`, so that the patches cannot go stale), synthesis
-and the flow through global placement, the floorplan and scan check, the
-cell report on the placed DEF, the early sign-off run on the placed DEF and
-the equivalence proof, then the same for the speed grade (its synthesis and
-placement, the floorplan check, its pins and outline against the base's
-placed DEF, the cell report, `signoff run signoff/fde_1250.toml --early` on
-its placed DEF and its equivalence proof), then the same for the low-power
-stepping (the locked production bench on its RTL, the gates' cut-enable
-check for each gate, the proof that its RTL with the new gates held open equals the
-production RTL, synthesis and placement, the floorplan check, its pins and outline
-against the base's placed DEF, the cell report,
-`signoff run signoff/fde_lp.toml --early` on its placed DEF and its
-equivalence proof), and ends with a line `ci: N passed, N failed`.
+The test command is `make ci`. Its steps run in five chains side by side, on
+ten cores that `taskset` gives each chain (a chain's steps take as many
+threads), and each step's log is printed in order once all have ended:
+
+- base: synthesis and the flow through global placement, the floorplan and
+  scan check, the cell report on the placed DEF, the early sign-off run on
+  the placed DEF and the equivalence proof; then the patched testbench of the
+  production revision on its patched RTL (`make production-bench`, so that
+  the patches cannot go stale), the metal revision's patched bench on its
+  RTL (`make metal-bench`), and the proof that the low-power stepping's RTL
+  with the new gates held open equals the production RTL;
+- speed grade: its synthesis and placement, the floorplan check, its pins and
+  outline against the base's placed DEF, the cell report,
+  `signoff run signoff/fde_1250.toml --early` on its placed DEF, its
+  equivalence proof and its bench;
+- low-power stepping: the same steps on its own layout, and the locked
+  production bench on its RTL;
+- front end: the model's tests and the schedule search's tests, and the
+  front-end sign-off checks
+  (`signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants`);
+- gates: the stepping's cut-enable check for each gate.
+
+It ends with a line `ci: N passed, N failed`. On a clean clone with an empty
+HOME it took about ten minutes, against 21 when the steps ran one after the
+other (runs/release_1_4.rst).
 
 `make signoff` rebuilds the base from synthesis to GDS, runs the whole
 `signoff run signoff/fde.toml` and the project's own checks (floorplan, scan
@@ -230,14 +246,20 @@ report). Then it builds the low-power stepping from its RTL to GDS and runs
 `make signoff-lp`: the whole `signoff run signoff/fde_lp.toml` with the
 locked production bench, and the own checks on its final layout
 (floorplan, scan shift, four-state checks, cell report, clock report, and
-the power by kind and unit). `SIGNOFF_FLAGS=--record` renews
+the power by kind and unit). Last it makes the metal revision (the patched
+RTL and bench, and the metal ECO on the stepping's routed database) and runs
+`make signoff-metal`: the whole `signoff run signoff/fde_lp_metal.toml` with
+the patched bench, the frozen base layers, tree, pins and masks from V4 up,
+and the own checks (the scope proof against the stepping's netlist and its
+fault case, floorplan, scan shift, four-state checks, cell report, clock
+report, power). `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 
-`make handoff REVISION=base` (or `production`, `grade` or `lp`) builds the
+`make handoff REVISION=base` (or `production`, `grade`, `lp` or `lp_metal`) builds the
 hand-off views of a revision from its final layout into
 `build/handoff/REVISION/`: GDS, LEF abstract, Liberty at SS and FF, netlist,
 SPEF per corner and the SDC of both modes, and checks them
-(`make handoff-check`); `make handoff-all` builds all four. The grade's
+(`make handoff-check`); `make handoff-all` builds all five. The grade's
 Liberty is written at its own 0.8 ns constraints.
 doc/integration.rst describes them. Nothing built is committed.
 
@@ -257,4 +279,6 @@ Other targets: `make synth`, `make place`, `make route`, `make final`,
 (every gate cut at once), `make lp-gate-check-each`,
 `make lp-open-equivalence`, `make lp-open-fault` (the same comparison with
 the single-port wrappers' gates held shut, which passes only where a
-difference is found).
+difference is found), `make metal-sources`, `make metal-synth`,
+`make metal-bench`, `make metal-eco`, `make metal-scope`,
+`make metal-scope-fault`, `make signoff-metal`.
