@@ -31,3 +31,8 @@ release 1.3 low-power stepping clean checkout,release_1_3.rst,GDS and whole sign
 metal ECO trial 1,metal_eco1.rst,ECO script stopped at the ID term's search: no database,ECO log,,,,,,,,,,,,,
 metal ECO trial 2,metal_eco2.rst,ECO routed in a scratch folder: one frozen wire changed and 3 slew misses,ECO log (router extraction),+25.4,0,+27.1,+8.8,,0,,,,,,,
 metal ECO 3,metal_eco3.rst,ECO and whole sign-off: SIGNOFF PASS (record run),sign-off (production constraints),+31.3,0,+27.0,+7.8,0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)
+release 1.4 base clean checkout,release_1_4.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.4 production clean checkout,release_1_4.rst,timing and functional ECOs to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.6,0,0,59.46,11425,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.4 speed grade clean checkout,release_1_4.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (speed-grade constraints),+25.3,0,+23.8,+7.7,0,0,61.31,12157,2.4,13.9,21.6 (clock report),330.8 (clock report),1.25 (sign-off)
+release 1.4 low-power stepping clean checkout,release_1_4.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+31.3,0,+27.0,+9.0 (shift +7.7),0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)
+release 1.4 metal revision clean checkout,release_1_4.rst,metal ECO on the stepping's database and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+31.3,0,+27.0,+9.0 (shift +7.8),0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)

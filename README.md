@@ -31,6 +31,31 @@ Production revision (timing and functional ECOs of the base):
 
 ![Routed production layout](runs/layout_production.png)
 
+## Release 1.4
+
+Release 1.4 is commit 24ca4fc. `make signoff SIGNOFF_FLAGS=--release` ran once
+on a clean checkout of that commit, beside the lock folder and with an empty
+HOME, in 91 minutes, and then `make handoff-all` in the same clone
+(runs/release_1_4.rst).
+
+- Base, production, speed grade and low-power stepping: **SIGNOFF PASS fde**
+  (29 checks passed), **SIGNOFF PASS fde_eco** (30), **SIGNOFF PASS
+  fde_1250** (30) and **SIGNOFF PASS fde_lp** (30), with the release bars, at
+  release 1.3's figures, and every own check of the four passed.
+- Metal revision of the low-power stepping (`ID` 0x46444533, and
+  `apb_slverr` on a write to a read-only register), made on the stepping's
+  routed database with 12 of its spare cells, no cell added, moved, resized
+  or removed, and new wire on M2 to M4 only: **SIGNOFF PASS fde_lp_metal**
+  (30 checks passed), with the release bars, on the patched RTL and bench,
+  with sign-off's frozen check of the base layers, fill, tree, pins, outline
+  and every wire and via from V4 up against the released stepping. Its own
+  checks passed: the scope proof against the stepping's netlist (exactly the
+  two intended next states differ) and its fault case, floorplan, scan shift
+  through 16 chains, four-state checks on RTL and netlist, cell report, clock
+  report and power (107.19 mW).
+- Hand-off views of all five were built and checked (`make handoff-all`).
+- `signoff/pending` is empty.
+
 ## Release 1.3
 
 Release 1.3 is commit f48c732. `make signoff SIGNOFF_FLAGS=--release` ran once
@@ -224,8 +249,8 @@ threads), and each step's log is printed in order once all have ended:
 - gates: the stepping's cut-enable check for each gate.
 
 It ends with a line `ci: N passed, N failed`. On a clean clone with an empty
-HOME it took about ten minutes, against 21 when the steps ran one after the
-other (runs/release_1_4.rst).
+HOME it took 820 s beside another run on the machine, against 1,289 s when
+the steps ran one after the other (runs/release_1_4.rst).
 
 `make signoff` rebuilds the base from synthesis to GDS, runs the whole
 `signoff run signoff/fde.toml` and the project's own checks (floorplan, scan
