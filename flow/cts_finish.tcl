@@ -119,6 +119,30 @@ foreach entry $::fde_sram_clocks {
 }
 set feeds {}
 set hung 0
+
+# GATE FEEDS
+# A clock gate's clock pin loads a branch net several times as much as a buffer does. Where a
+# variant names a master in FDE_GATE_FEED, the gates of one branch share a buffer of that master
+# on the input net of the branch buffer's driver, one level up, so that the branch net sees one
+# buffer input and the gated pins stay as many stages from the root as the registers.
+set ::fde_gate_feeds {}
+proc gate_source {block tap} {
+  set tap_net [[input_pin $tap] getNet]
+  if {![info exists ::env(FDE_GATE_FEED)]} { return $tap_net }
+  if {[dict exists $::fde_gate_feeds [$tap getName]]} { return [dict get $::fde_gate_feeds [$tap getName]] }
+  set parent [$tap_net getFirstOutput]
+  if {$parent eq "NULL" || ![is_tree_cell [$parent getInst]]} {
+    utl::error FLW 930 "gate feed: the branch buffer [$tap getName] has no tree buffer above it"
+  }
+  set parent [$parent getInst]
+  set index [dict size $::fde_gate_feeds]
+  set net [add_clock_net $block "clknet_gate_feed_$index"]
+  lassign [$parent getLocation] x y
+  add_buffer $block [[ord::get_db] findMaster $::env(FDE_GATE_FEED)] "clkbuf_gate_feed_$index" \
+    [[input_pin $parent] getNet] $net $x $y
+  dict set ::fde_gate_feeds [$tap getName] $net
+  return $net
+}
 foreach key [dict keys $macros] {
   lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
@@ -159,7 +183,7 @@ foreach key [dict keys $macros] {
     add_buffer $block $sram_buffer "clkbuf_sram_feed_$index" [[input_pin $tap] getNet] $feed_net $x $y
   } else {
     set feed_net [$block findNet $net_name]
-    [$gate findITerm CLK] connect [[input_pin $tap] getNet]
+    [$gate findITerm CLK] connect [gate_source $block $tap]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
   }
@@ -183,7 +207,7 @@ foreach key [dict keys $macros] {
   }
   dict set feeds $key [list $index $feed_net $pin_buffers {}]
 }
-puts "SRAM clock pins on the register tree: $hung buffered, [expr {[llength $::fde_sram_clocks] - $hung}] direct"
+puts "SRAM clock pins on the register tree: $hung buffered, [expr {[llength $::fde_sram_clocks] - $hung}] direct, [dict size $::fde_gate_feeds] gate feeds"
 global_connect
 detailed_placement
 
@@ -220,6 +244,105 @@ for {set round 0} {$round < 4} {incr round} {
 puts "Clock buffers sized up for slew: $resized"
 if {$resized} { detailed_placement }
 
+# EARLY LEAVES
+# Leaf groups of one tree can still lead the rest by one stage or a sized-up branch. Where a
+# variant gives FDE_TREE_SPREAD (ps), each leaf buffer whose registers all arrive more than that
+# ahead of the latest register gets a buffer on its input, one at a time, for as long as each
+# brings its group later without passing the latest register.
+# Tree buffers that drive registers, below one clock net, through buffers and clock gates.
+proc register_leaves {block root} {
+  set leaves {}
+  set nets [list $root]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+        set output [output_pin $inst]
+        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      } elseif {[is_register $inst]} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL" && [is_tree_cell [$driver getInst]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_latency {leaf} {
+  set latest ""
+  foreach iterm [[[output_pin $leaf] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+if {[info exists ::env(FDE_TREE_SPREAD)]} {
+  set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set padded_leaves 0
+  set pad_index 0
+  set finished {}
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set trials {}
+    foreach clock [get_clocks *] {
+      set leaves {}
+      foreach port [get_property $clock sources] {
+        foreach leaf [register_leaves $block [[$block findBTerm [get_full_name $port]] getNet]] {
+          dict set leaves [$leaf getName] [leaf_latency $leaf]
+        }
+      }
+      if {![dict size $leaves]} continue
+      set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+      puts [format "Leaf latency, %s: %d leaves at %.1f to %.1f ps" [get_name $clock] [dict size $leaves] \
+        [tcl::mathfunc::min {*}[dict values $leaves]] $latest]
+      dict for {name latency} $leaves {
+        if {[dict exists $finished $name] || $latency >= $latest - $::env(FDE_TREE_SPREAD)} continue
+        set leaf [$block findInst $name]
+        set input [input_pin $leaf]
+        set source_net [$input getNet]
+        set pad_net [add_clock_net $block "clknet_leaf_pad_$pad_index"]
+        lassign [$leaf getLocation] x y
+        set pad [add_buffer $block $pad_master "clkbuf_leaf_pad_$pad_index" $source_net $pad_net $x $y]
+        incr pad_index
+        $input disconnect
+        $input connect $pad_net
+        incr padded_leaves
+        dict set trials $name [list $pad $latest]
+      }
+    }
+    if {![dict size $trials]} break
+    estimate_parasitics -placement
+    dict for {name trial} $trials {
+      lassign $trial pad latest
+      set leaf [$block findInst $name]
+      if {[leaf_latency $leaf] <= $latest} continue
+      # past the latest register: the pad comes out and the leaf is left as it was
+      set pad_net [[output_pin $pad] getNet]
+      set input [input_pin $leaf]
+      $input disconnect
+      $input connect [[input_pin $pad] getNet]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      incr padded_leaves -1
+      dict set finished $name 1
+    }
+  }
+  puts "Leaf buffers padded: $padded_leaves"
+  if {$padded_leaves} { detailed_placement }
+}
+
 # SRAM LATENCY
 # Equal stages need not give equal latency, since macros and registers differ in load and wire.
 # The tree plan lets the SRAM clock pins trail the registers by up to 40 ps and never lead them.
@@ -238,8 +361,52 @@ foreach clock [get_clocks *] {
     set low [tcl::mathfunc::min {*}$register_latency]
     set high [tcl::mathfunc::max {*}$register_latency]
     dict set window_middle [get_name $clock] [expr {($low + $high + $sram_lag) / 2.0}]
+    dict set window_top [get_name $clock] [expr {$high + $sram_lag}]
   }
 }
+
+# LATE GATED MACROS
+# A gate fed one level up stands as many stages from the root as a branch buffer, but the wire
+# up a tall macro's channel can still put its pins past the window. Such a gate then takes its
+# clock from the feed's own input net, one stage earlier, if that brings the macro nearer the
+# window's middle; a feed left without loads goes.
+set earlier 0
+if {[dict size $::fde_gate_feeds]} {
+  foreach key [dict keys $macros] {
+    lassign $key inst_name net_name
+    if {![info exists ::fde_macro_gates] || ![dict exists $::fde_macro_gates $net_name]} continue
+    set pins [dict get $macros $key]
+    set clock [lindex [get_property [get_pins $inst_name/[lindex $pins 0]] clocks] 0]
+    if {$clock eq "" || ![dict exists $window_top [get_name $clock]]} continue
+    set latency [macro_latency $inst_name $pins]
+    if {$latency <= [dict get $window_top [get_name $clock]]} continue
+    set gate [$block findInst [lindex [dict get $::fde_macro_gates $net_name] 0]]
+    set gate_clock [$gate findITerm CLK]
+    set feed_net [$gate_clock getNet]
+    set feed [$feed_net getFirstOutput]
+    if {$feed eq "NULL" || ![string match clkbuf_gate_feed_* [[$feed getInst] getName]]} continue
+    set target [dict get $window_middle [get_name $clock]]
+    $gate_clock disconnect
+    $gate_clock connect [[input_pin [$feed getInst]] getNet]
+    estimate_parasitics -placement
+    set moved [macro_latency $inst_name $pins]
+    puts [format "Late gated macro %s: %.1f ps, %.1f ps a stage earlier, window middle %.1f ps" $inst_name $latency $moved $target]
+    if {abs($moved - $target) < abs($latency - $target)} {
+      incr earlier
+      continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect $feed_net
+    estimate_parasitics -placement
+  }
+  dict for {tap feed_net} $::fde_gate_feeds {
+    if {[llength [$feed_net getITerms]] > 1} continue
+    set feed [[$feed_net getFirstOutput] getInst]
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+  }
+}
+puts "Gated macros clocked a stage earlier: $earlier"
 
 # A buffer that leaves its macro no nearer the middle is taken out again.
 set padded 0

@@ -19,3 +19,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM clock pins off the tree: [llength $::fde_sram_clocks]"
+
+# TREE SLEW
+# The tree builder aims its slew at the register pins alone, and the finish step then sizes up
+# any tree driver whose net passes 60 ps, which makes the leaves below it early. Where a variant
+# gives FDE_TREE_CLOCK_SLEW (ps), the builder meets that limit on every clock net itself.
+if {[info exists ::env(FDE_TREE_CLOCK_SLEW)]} {
+  set_max_transition -clock_path $::env(FDE_TREE_CLOCK_SLEW) [all_clocks]
+}

@@ -31,9 +31,12 @@ set row_height [expr {double([$tap getHeight]) / $dbu}]
 # The outline was frozen with the RTL: a 2:1 die whose core held the frozen netlist's cells,
 # taps and macros at the target utilization, with the core height rounded up to whole rows.
 # It is set here by its row count, and the current netlist's utilization is printed against it.
+# A derivative may give another die aspect in FDE_ASPECT (width over height).
 set margin $::env(FDE_CORE_MARGIN)
+set aspect 2.0
+if {[info exists ::env(FDE_ASPECT)]} { set aspect $::env(FDE_ASPECT) }
 set core_height [expr {$::env(FDE_CORE_ROWS) * $row_height}]
-set core_width [expr {2.0 * $core_height + 2.0 * $margin}]
+set core_width [expr {$aspect * $core_height + ($aspect - 1.0) * 2.0 * $margin}]
 set taps [expr {$::env(FDE_CORE_ROWS) * (2 + $core_width / 25.0)}]
 set tap_share [expr {$taps * $tap_area / ($core_width * $core_height)}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height) + $tap_share}]
