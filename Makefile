@@ -12,7 +12,7 @@ SYNTH_SDC ?= $(FUNC_SDC)
 
 .PHONY: ci model-test front-end synth place check-floorplan equivalence early timing picture
 .PHONY: scan-shift x-check x-check-netlist cell-report clock-report \
-  route final signoff signoff-layout final-picture
+  global-route route final signoff signoff-layout final-picture
 .DELETE_ON_ERROR:
 
 # CONTINUOUS INTEGRATION
@@ -82,6 +82,8 @@ place: $(BUILD)/placed.def
 include tools/flow.mk
 
 # ROUTING AND HAND-OFF
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
 route: $(FLOW_RESULTS)/5_route.odb
 
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SDC)
@@ -96,7 +98,8 @@ signoff-layout: final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a layout that passes. The production
 # revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's, the speed grade's
 # (signoff-grade, grade/grade.mk) follows that, then the low-power stepping's (signoff-lp,
-# lp/lp.mk), and its metal revision's (signoff-metal, eco/metal.mk) comes last.
+# lp/lp.mk), its metal revision's (signoff-metal, eco/metal.mk), and the square derivative's
+# (signoff-square, square/square.mk) comes last.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
 FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
@@ -119,6 +122,8 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-lp || { status=1; echo "signoff: signoff-lp failed"; }; \
 	echo "== signoff-metal"; \
 	$(MAKE) --no-print-directory signoff-metal || { status=1; echo "signoff: signoff-metal failed"; }; \
+	echo "== signoff-square"; \
+	$(MAKE) --no-print-directory signoff-square || { status=1; echo "signoff: signoff-square failed"; }; \
 	exit $$status
 
 # CHECKS ON THE PLACED DESIGN
@@ -126,9 +131,12 @@ CHECK_SETTINGS = MAX_ROUTING_LAYER FDE_UTILIZATION FDE_SCAN_CHAINS FDE_CHANNEL_M
 
 CHECKED_DEF ?= $(BUILD)/placed.def
 CHECKED_NETLIST ?= $(BUILD)/placed.v
+# The released row of macros with pins on the south edge, or the square's two rows with pins on
+# the west edge.
+FLOORPLAN_KIND ?= row
 
 check-floorplan: $(CHECKED_DEF)
-	FLOORPLAN_DEF=$< \
+	FLOORPLAN_DEF=$< FLOORPLAN_KIND=$(FLOORPLAN_KIND) \
 	CHECK_LEFS="$(LEFS)" \
 	$(foreach name,$(CHECK_SETTINGS),$(name)="$(call flow_variable,$(name))") \
 	openroad -exit -no_init scripts/check_floorplan.tcl
@@ -201,4 +209,5 @@ include eco/function.mk
 include grade/grade.mk
 include lp/lp.mk
 include eco/metal.mk
+include square/square.mk
 include handoff/handoff.mk

@@ -20,6 +20,15 @@ set halo_y $::env(MACRO_ROWS_HALO_Y)
 set channel $::env(FDE_CHANNEL_MIN)
 set top_layer M7
 set track 0.048
+# The released row of macros on the north edge with pins on the south edge, or the square
+# derivative's two rows with pins on the west edge.
+set kind $::env(FLOORPLAN_KIND)
+if {$kind ni {row square}} {
+  puts "FAIL unknown floorplan kind $kind"
+  exit 1
+}
+# The least channel at the coefficient pair, the released one (specification, square derivative)
+set coefficient_channel 13.23
 
 if {[catch {
   foreach lef $::env(CHECK_LEFS) { read_lef $lef }
@@ -34,7 +43,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 proc check_all {} {
-  global block tech die core utilization chains halo_x halo_y channel top_layer track
+  global block tech die core utilization chains halo_x halo_y channel top_layer track kind
 
   # ROUTING LAYERS
   if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
@@ -47,10 +56,11 @@ proc check_all {} {
   # OUTLINE
   set width [microns [$die dx]]
   set height [microns [$die dy]]
-  if {abs($width - 2.0 * $height) > 0.01 * $height} {
-    fault [format "the die is %.2f x %.2f um, not 2:1" $width $height]
+  set aspect [expr {$kind eq "square" ? 1 : 2}]
+  if {abs($width - $aspect * $height) > 0.01 * $aspect * $height} {
+    fault [format "the die is %.2f x %.2f um, not $aspect:1" $width $height]
   } else {
-    pass [format "die %.2f x %.2f um, 2:1" $width $height]
+    pass [format "die %.2f x %.2f um, $aspect:1" $width $height]
   }
 
   # UTILIZATION
@@ -98,6 +108,17 @@ proc check_all {} {
   if {[llength $macros] != [llength $row]} {
     fault "[llength $macros] macros, [llength $row] expected"
   }
+  if {$kind eq "square"} {
+    check_square_macros $row
+  } else {
+    check_row_macros $row
+  }
+  check_layout $row
+}
+
+# One row on the north edge, west to east in data-flow order, in facing pairs.
+proc check_row_macros {row} {
+  global block core channel track
   set by_x [lmap inst [lsort -integer -index 1 [lmap inst $row { list $inst [[$inst getBBox] xMin] }]] { lindex $inst 0 }]
   if {$by_x ne $row} {
     fault "macros are not in data-flow order west to east: [lmap inst $by_x { $inst getName }]"
@@ -147,6 +168,76 @@ proc check_all {} {
     if {!$narrow} { pass "macros face in pairs (MY west of R0) across channels of $channel um or more" }
   }
 
+}
+
+# Two rows: the port-side macros hung from the north edge, the delay lines standing on the south
+# edge. In each row every macro's pin edge faces a macro that faces it across a channel, or open
+# space at least a channel wide, and two backs stand together.
+proc check_square_macros {row} {
+  global block core channel coefficient_channel
+  set north [concat [lrange $row 0 4] [lrange $row 11 12]]
+  set south [lrange $row 5 10]
+  set faults_before $::faults
+  foreach side {north south} members [list $north $south] {
+    set by_x [lmap inst [lsort -integer -index 1 [lmap inst $members { list $inst [[$inst getBBox] xMin] }]] { lindex $inst 0 }]
+    if {$by_x ne $members} {
+      fault "the $side row is not in the released order west to east: [lmap inst $by_x { $inst getName }]"
+      continue
+    }
+    foreach inst $members {
+      set box [$inst getBBox]
+      set flush [expr {$side eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+      if {$flush < 0 || [microns $flush] >= 0.048} {
+        fault "[$inst getName] is not flush with the $side edge of the core"
+      }
+      if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        fault "[$inst getName] lies outside the core"
+      }
+      if {![$inst isFixed]} {
+        fault "[$inst getName] is not fixed"
+      }
+    }
+    # space on each macro's pin side (R0 west, MY east)
+    set count [llength $members]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [lindex $members $index]
+      set orientation [$inst getOrient]
+      if {$orientation ni {R0 MY MX R180}} {
+        fault "[$inst getName] stands $orientation; its pins must lie on a vertical edge"
+        continue
+      }
+      set box [$inst getBBox]
+      if {$orientation in {R0 MX}} {
+        set neighbour [expr {$index > 0 ? [lindex $members [expr {$index - 1}]] : ""}]
+        set space [microns [expr {[$box xMin] - ($neighbour eq "" ? [$core xMin] : [[$neighbour getBBox] xMax])}]]
+        set facing [expr {$neighbour eq "" || [$neighbour getOrient] in {MY R180}}]
+      } else {
+        set neighbour [expr {$index < $count - 1 ? [lindex $members [expr {$index + 1}]] : ""}]
+        set space [microns [expr {($neighbour eq "" ? [$core xMax] : [[$neighbour getBBox] xMin]) - [$box xMax]}]]
+        set facing [expr {$neighbour eq "" || [$neighbour getOrient] in {R0 MX}}]
+      }
+      if {!$facing} {
+        fault "the pins of [$inst getName] face the back of [$neighbour getName]"
+      } elseif {$space < $channel - 0.001} {
+        fault [format "the pins of [$inst getName] face %.2f um of space, under %.2f" $space $channel]
+      }
+    }
+  }
+  set coefficient_west [lindex $row 3]
+  set coefficient_east [lindex $row 4]
+  set space [microns [expr {[[$coefficient_east getBBox] xMin] - [[$coefficient_west getBBox] xMax]}]]
+  if {[$coefficient_west getOrient] ni {MY R180} || [$coefficient_east getOrient] ni {R0 MX} || $space < $coefficient_channel - 0.001} {
+    fault [format "the coefficient stores do not face each other across %.2f um or more (%.2f um)" $coefficient_channel $space]
+  }
+  if {$::faults == $faults_before} {
+    pass [format "two rows: 7 port-side macros on the north edge, 6 delay lines on the south edge, every pin edge facing a channel or open space of %.2f um or more, the coefficient pair across %.2f um" $channel $space]
+  }
+}
+
+proc check_layout {row} {
+  global block tech die core utilization chains halo_x halo_y channel top_layer track kind
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
   # KEEP-OUTS
   # Cells are not legalized at this stage, so the keep-out is judged on the rows: none may
   # reach into a macro's halo, and legalization keeps every cell out of it.
@@ -171,10 +262,25 @@ proc check_all {} {
   }
 
   # PINS
-  set order {
-    pclk preset_n apb_addr apb_sel apb_enable apb_write apb_wdata apb_strb apb_prot
-    apb_rdata apb_ready apb_slverr spec_valid spec_ready spec_data coef_valid coef_ready coef_data
-    clk rst_n scan_en test_mode scan_in scan_out soft_valid soft_data
+  # The released pins run west to east on the south edge in the spine's order; the square's
+  # run north to south on the west edge, in the order of the buses' destinations.
+  if {$kind eq "square"} {
+    set order {
+      spec_data spec_valid spec_ready coef_data coef_valid coef_ready
+      clk rst_n scan_en test_mode scan_in scan_out soft_valid soft_data
+      pclk preset_n apb_addr apb_sel apb_enable apb_write apb_wdata apb_strb apb_prot
+      apb_rdata apb_ready apb_slverr
+    }
+    set edge west
+    set direction "north to south"
+  } else {
+    set order {
+      pclk preset_n apb_addr apb_sel apb_enable apb_write apb_wdata apb_strb apb_prot
+      apb_rdata apb_ready apb_slverr spec_valid spec_ready spec_data coef_valid coef_ready coef_data
+      clk rst_n scan_en test_mode scan_in scan_out soft_valid soft_data
+    }
+    set edge south
+    set direction "west to east"
   }
   set pins {}
   set signals {}
@@ -198,7 +304,7 @@ proc check_all {} {
     fault "[llength $signals] signal ports, [llength $pins] in the required order"
   }
   set misplaced 0
-  set last_x -1
+  set last ""
   foreach bterm $pins {
     set boxes [lmap pin [$bterm getBPins] { $pin getBBox }]
     if {![llength $boxes]} {
@@ -207,8 +313,8 @@ proc check_all {} {
       continue
     }
     set box [lindex $boxes 0]
-    if {[$box yMin] != [$die yMin]} {
-      fault "pin [$bterm getName] is not on the south edge"
+    if {$edge eq "south" ? [$box yMin] != [$die yMin] : [$box xMin] != [$die xMin]} {
+      fault "pin [$bterm getName] is not on the $edge edge"
       incr misplaced
     }
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getRoutingLevel]
@@ -216,14 +322,19 @@ proc check_all {} {
       fault "pin [$bterm getName] is above $top_layer"
       incr misplaced
     }
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$x <= $last_x} {
-      fault "pin [$bterm getName] is west of the pin before it"
+    # position along the edge, rising in the required direction
+    if {$edge eq "south"} {
+      set position [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+      set position [expr {-([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$last ne "" && $position <= $last} {
+      fault "pin [$bterm getName] is not $direction of the pin before it"
       incr misplaced
     }
-    set last_x $x
+    set last $position
   }
-  if {!$misplaced} { pass "[llength $pins] pins on the south edge, in port order, bits ascending west to east" }
+  if {!$misplaced} { pass "[llength $pins] pins on the $edge edge, in port order, bits ascending $direction" }
 
   # SCAN CHAINS
   set scan_flops {}
