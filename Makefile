@@ -18,32 +18,41 @@ SYNTH_SDC ?= $(FUNC_SDC)
 # CONTINUOUS INTEGRATION
 # The steps run in chains side by side. A chain runs its steps in order and goes on after a
 # failure. No two chains write the same build or sign-off folder.
-CI_CHAINS = base grade lp front-end gates
+CI_CHAINS = base grade lp square front-end gates
 CI_STEPS_base = place check-floorplan cell-report early equivalence production-bench metal-bench lp-open-equivalence
 CI_STEPS_grade = grade-place grade-check-floorplan grade-frozen grade-cells grade-early grade-equivalence grade-bench
 CI_STEPS_lp = lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence lp-bench
+CI_STEPS_square = square-place square-check-floorplan square-cells square-early square-equivalence
 CI_STEPS_front-end = model-test front-end
 CI_STEPS_gates = lp-gate-check-each
 CI_STEPS = $(foreach chain,$(CI_CHAINS),$(CI_STEPS_$(chain)))
 
-# Cores of each chain, 10 in all. Sign-off takes every core that it can see, so taskset holds
+# Cores of each chain, 12 in all. Sign-off takes every core that it can see, so taskset holds
 # each chain to cores of its own, and synthesis, layout and equivalence get as many threads.
 CI_CORES_base = 2
 CI_CORES_grade = 1
 CI_CORES_lp = 1
+CI_CORES_square = 2
 CI_CORES_front-end = 3
 CI_CORES_gates = 3
+CI_CORES = $(shell echo $$(( $(foreach chain,$(CI_CHAINS),$(CI_CORES_$(chain)) +) 0 )))
 
 # The frozen checks read the base's placed DEF, so they wait until the base placement has ended.
 CI_AFTER_PLACE = grade-frozen lp-frozen
 CI_LOGS = build/ci
 
-# The patched sources that several chains read are made once, before the chains start. Each
-# step writes its own log, and the logs are printed in the order of CI_STEPS once all have ended.
+# The patched sources that several chains read are made once, before the chains start, and
+# count as a step of their own. Each step writes its own log, and the logs are printed in the
+# order of CI_STEPS once all have ended.
 ci:
+	@cores=$$(nproc); if [ $$cores -lt $(CI_CORES) ]; then \
+	  echo "ci: the chains are pinned to cores 0 to $$(($(CI_CORES) - 1)), and this machine gives $$cores cores"; exit 1; fi
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
-	$(MAKE) --no-print-directory $(PRODUCTION)/sources.done $(LP)/sources.done $(GRADE_DESIGN) \
-	  > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; echo "ci: the patched sources failed"; }; \
+	start=$$SECONDS; \
+	$(MAKE) --no-print-directory $(PRODUCTION)/sources.done $(LP)/sources.done $(GRADE_DESIGN) $(SQUARE)/sources.done \
+	  > $(CI_LOGS)/sources.log 2>&1; \
+	status=$$?; echo $$status > $(CI_LOGS)/sources.status; \
+	echo "ci: sources $$([ $$status -eq 0 ] && echo passed || echo failed) in $$((SECONDS - start)) s"; \
 	first=0; \
 	$(foreach chain,$(CI_CHAINS), \
 	  cpus=$$first-$$((first + $(CI_CORES_$(chain)) - 1)); first=$$((first + $(CI_CORES_$(chain)))); \
@@ -60,7 +69,7 @@ ci:
 	echo "ci: $(words $(CI_CHAINS)) chains on $$first cores"; \
 	wait; \
 	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in sources $(CI_STEPS); do \
 	  echo "== $$step"; cat $(CI_LOGS)/$$step.log; \
 	  if [ "$$(cat $(CI_LOGS)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
