@@ -26,6 +26,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
 
+# OUTLINE
+# The revision's die, in um, where the make gives it.
+if {[info exists ::env(CHECK_OUTLINE)] && [llength $::env(CHECK_OUTLINE)] == 2} {
+  lassign $::env(CHECK_OUTLINE) want_width want_height
+  if {abs(double($width) / $dbu - $want_width) > 0.005 || abs(double($height) / $dbu - $want_height) > 0.005} {
+    fault [format "the abstract is %.3f x %.3f um, the die %s x %s um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] $want_width $want_height]
+  }
+}
+
 # Each pin needs a shape on a routing layer that touches the outline, on the expected side.
 set sides {}
 set layers {}

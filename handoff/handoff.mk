@@ -1,7 +1,7 @@
 # REVISIONS
 # Engineering samples ship the base layout, the production stepping the layout of the functional
-# ECO, which follows the timing ECO. The speed grade and the low-power stepping have layouts of
-# their own.
+# ECO, which follows the timing ECO. The speed grade, the low-power stepping and the square
+# derivative have layouts of their own.
 REVISION ?= base
 
 HANDOFF_DB_base = $(FLOW_RESULTS)/6_final.odb
@@ -42,6 +42,17 @@ HANDOFF_NETLIST_lp_metal = $(METAL_FINAL_NETLIST)
 HANDOFF_GDS_lp_metal = $(METAL_FINAL_GDS)
 HANDOFF_SDC_func_lp_metal = eco/func.sdc
 HANDOFF_SDC_shift_lp_metal = eco/shift.sdc
+
+# The square derivative's layout is built by its own make (square/square.mk), with the production
+# constraints, and its pins stand on the west edge of a square die.
+HANDOFF_DB_square = $(SQUARE_FINAL_DB)
+HANDOFF_DEF_square = $(SQUARE_FINAL_DEF)
+HANDOFF_NETLIST_square = $(SQUARE_FINAL_NETLIST)
+HANDOFF_GDS_square = $(SQUARE_FINAL_GDS)
+HANDOFF_SDC_func_square = eco/func.sdc
+HANDOFF_SDC_shift_square = eco/shift.sdc
+CHECK_PIN_SIDE_square = W
+CHECK_OUTLINE_square = 201.96 201.96
 
 HANDOFF_DB ?= $(HANDOFF_DB_$(REVISION))
 HANDOFF_DEF ?= $(HANDOFF_DEF_$(REVISION))
@@ -114,14 +125,15 @@ CHECK_SPEF_SS ?= $(HANDOFF)/fde_SS.spef
 CHECK_SPEF_FF ?= $(HANDOFF)/fde_FF.spef
 CHECK_SDC_func ?= $(HANDOFF)/fde_func.sdc
 CHECK_SDC_shift ?= $(HANDOFF)/fde_shift.sdc
-CHECK_PIN_SIDE ?= S
+CHECK_PIN_SIDE ?= $(or $(CHECK_PIN_SIDE_$(REVISION)),S)
+CHECK_OUTLINE ?= $(or $(CHECK_OUTLINE_$(REVISION)),285.66 142.83)
 CHECK_WORK = $(HANDOFF)/check
 
 # Every check runs even after a failure, and each must print its own pass line.
 handoff-check:
 	@rm -rf $(CHECK_WORK) && mkdir -p $(CHECK_WORK); passed=0; failed=0; \
 	echo "== abstract and timing models"; \
-	if CHECK_TECH_LEF=$(call flow_variable,TECH_LEF) CHECK_LEF=$(CHECK_LEF) CHECK_PIN_SIDE=$(CHECK_PIN_SIDE) \
+	if CHECK_TECH_LEF=$(call flow_variable,TECH_LEF) CHECK_LEF=$(CHECK_LEF) CHECK_PIN_SIDE=$(CHECK_PIN_SIDE) CHECK_OUTLINE="$(CHECK_OUTLINE)" \
 	  CHECK_LIB_SS=$(CHECK_LIB_SS) CHECK_LIB_FF=$(CHECK_LIB_FF) CHECK_WORK=$(CHECK_WORK) \
 	  openroad -no_splash -no_init -exit handoff/check_abstract.tcl > $(CHECK_WORK)/abstract.log 2>&1; \
 	  grep -E '^(ok|FAIL|Error|\[ERROR)' $(CHECK_WORK)/abstract.log; grep -q '^HANDOFF CHECK PASS' $(CHECK_WORK)/abstract.log; \
@@ -154,3 +166,4 @@ handoff-all:
 	$(MAKE) --no-print-directory handoff REVISION=grade
 	$(MAKE) --no-print-directory handoff REVISION=lp
 	$(MAKE) --no-print-directory handoff REVISION=lp_metal
+	$(MAKE) --no-print-directory handoff REVISION=square
