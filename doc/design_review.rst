@@ -23,7 +23,15 @@ access, status value, ready state, ``preset_n`` and ``test_mode`` (a SAT
 proof with every register free), both new terms gated by the ``pclk`` reset,
 no scan pin, chain or spare flop touched and the 16 chains of unchanged
 length, and hold at FF on the new paths at +23.8 ps or more (the error
-register, from +42.0 ps).
+register, from +42.0 ps). Q1 and Q2 come from a reading of the square
+derivative's plan and limits, and Q3 to Q8 from an independent reading of its
+floorplan section (specification, square derivative) against the requirements
+and budgets, with the placed design of that floorplan, before its first
+layout. That reading found the macro rows, orientations and keep-outs, the
+logic density (0.36 to 0.54 against the placer's 0.62), the pins on the M4
+track grid, the clock pin and the farthest sink (298 um), the gate feeds'
+stage count and the feed geometry for IR drop without fault; it ran no timing
+or drop analysis of its own.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +329,91 @@ register, from +42.0 ps).
      - None: APB4 samples the error only with ``apb_ready``. The interface
        note now says when each falls.
      - Interface note, Registers
+   * - Q1
+     - The plan priced a north row of all 13 macros at 184 um of the 202 um
+       width. With the six 1.08 um gaps behind back-to-back macros, 9.2 um
+       remain for seven spaces, against the flow's 8 um minimum channel and
+       the 13.23 um that the coefficient pair needed to route; the released
+       row needs the released core's 282.6 um.
+     - serious
+     - Two rows: the spectrum buffers, coefficient stores and decision stores
+       on the north edge, the six delay lines on the south edge, each in the
+       released order and pairing.
+     - ``make square-check-floorplan`` (two rows, every pin edge facing a
+       channel or open space, the coefficient pair across 13.23 um or more);
+       global routing without overflow (run record "Square derivative:
+       layout attempts")
+   * - Q2
+     - The limits' comment put the side at about 201.9 um at 54%, but 54.0%
+       needs 740 rows and 41,006 um2, over the 40,801 um2 goal.
+     - minor
+     - 738 rows, a core of 199.26 um and a die of 201.96 um a side, at 54.2%.
+     - ``make square-cells`` (utilization, aspect, rows) and sign-off's die
+       area goal
+   * - Q3
+     - The plan said every port is one register from its pin. The handshake
+       inputs reach the sequencer without a register (``spec_valid`` 440
+       cells, 171 registers, the farthest 231 um from its pin, which stood at
+       the north end of the edge), and ``spec_ready``, ``coef_ready`` and the
+       soft outputs pass an AND with the clock reset's synchronizer output,
+       which stood 217 um from ``spec_ready``. These paths have only the port
+       budgets, and the plan's timing table left them out.
+     - serious
+     - The RTL stays. The handshakes close their groups next to the clock and
+       reset pins in the middle of the edge (``spec_valid`` and
+       ``spec_ready`` after ``spec_data``, ``coef_valid`` and ``coef_ready``
+       after ``coef_data``), and the timing table lists them.
+     - Sign-off's port budgets (slack, func at SS and FF); the table of port
+       slacks in the run record
+   * - Q4
+     - Nothing placed the data inputs' registers at their pins: the
+       ``coef_word`` registers stood 127 um from their pins on average and
+       219 um at most, and the soft symbols' output registers up to 160 um,
+       so the long coefficient wire lay on the 400 ps port budget and hold
+       repair padded it.
+     - major
+     - Before design repair, each data input's register and each soft output's
+       register with its reset gate is set down beside its pin, and the
+       buffers that placement had strung toward the old place are taken out
+       (``square/port_registers.tcl``). The second coefficient stage then
+       carries the long wire within a whole period.
+     - The flow's log (ports and cells moved); sign-off's port budgets
+   * - Q5
+     - The second coefficient store's gated clock pin was the tree's latest
+       point, up to 396.5 ps at SS against register leaves at 312.9 to
+       330.9 ps on the tree step's estimate, outside the 0 to 40 ps window.
+       The north row's clock pins are at the macros' top, 84 um up the
+       channel from the gate beside the branch buffer.
+     - major
+     - A gated macro whose pins still fall after the window takes its gate's
+       clock from the feed's input net, one stage earlier, where that brings
+       it nearer the window's middle (``flow/cts_finish.tcl``, late gated
+       macros).
+     - ``make square-clocks`` on the sign-off parasitics (SRAM pins inside
+       the window)
+   * - Q6
+     - Global routing needed its extra rounds at the mouth of the coefficient
+       channel, whose tightest spot stood at 106% of what detailed routing can
+       fill, because the sizing counted the channel's upright run and not the
+       turn of its 1,050 wires into the logic.
+     - major
+     - The coefficient channel takes 3.24 um from the west space (22.68 um),
+       and a band 10.8 um deep below each north channel's mouth is kept to
+       half density.
+     - Global routing without overflow and detailed routing without
+       violations at the channel mouths
+   * - Q7
+     - A channel's soft blockage was cut from the R0 macro alone, so 5.6 um
+       beside the taller 256-sample inverse line, with its clock pins, was
+       open to placement.
+     - minor
+     - The blockage spans the taller of the two facing macros.
+     - The placed design's blockages (``square/macros.tcl``)
+   * - Q8
+     - Figures of the plan were off: pins stand on M4 tracks 0.576 or 0.624 um
+       apart, not 0.588 um; the decision channel is 9.72 um against the
+       flow's 8 um minimum; the channel pin counts held the supply pins; the
+       coefficient channel read 19.42 um after the pin-access shift.
+     - minor
+     - The specification gives the placed figures.
+     - ``make square-check-floorplan``; the specification's tables

@@ -844,6 +844,296 @@ check compares the result with the stepping's released layout, and an own
 proof (``make metal-scope``) shows that only the error register and ``ID`` bit
 0 change their next state against the stepping's netlist.
 
+Square derivative
+-----------------
+
+The square derivative (``fde_square``) carries the metal revision's RTL,
+registers and ``ID`` (0x46444533) unchanged into a chip whose slices stand in
+a column beside a spine that runs north to south. Each slot is square and
+every bus arrives from its west side. The RTL and bench are the metal
+revision's patched sources, synthesized anew, and the block is laid out anew
+at 888.8 ps with the production constraints (``eco/func.sdc`` and
+``eco/shift.sdc``) and the low-power stepping's settings, gates and spare
+cells. The limits are the stepping's, with a die area of at most 40,801 um2
+and 110 mW on the workload. ``make square-place`` and ``make square-final``
+build it under ``build/square``, from ``square/config.mk`` and the hooks in
+``square/``.
+
+Outline
+~~~~~~~
+
+The netlist needs 9,324 um2 of cells at scan size and 12,000 um2 of macros.
+A square core of 738 rows is 199.26 um a side, and with the 1.35 um margin
+the die is 201.96 um a side, 40,788 um2. The outline script reads 54.2% with
+its tap estimate and the cell report 54.1% with the placed taps. The
+requirement's 54.0% would need 740 rows and 41,006 um2, over the area goal,
+so 738 rows is the largest square within it (design review, Q2).
+
+Macro rows
+~~~~~~~~~~
+
+The released north row does not fit (design review, Q1). Its 13 macros are
+183.5 um wide without channels and need the released core's 282.6 um with
+13.23 um channels. The macros therefore stand in two rows, each in the
+released order and pairing, with the logic between them:
+
+- The north row, hung from the core's north edge, holds the three spectrum
+  buffers, the two coefficient stores and the two decision stores, which
+  take the port data and give the slicer's decisions. Its 7 macros are
+  133.4 um wide, with three 1.08 um gaps between backs.
+- The south row, standing on the south edge at the east end, holds the six
+  delay lines of the two transforms. They are 28 or 33.6 um high, so the
+  row takes only the south-east corner and leaves 113.5 um of open logic to
+  its west.
+
+Macro pins lie on one vertical edge, so macros face each other across
+channels that carry the buses into the logic between the rows, as in the
+released row. Each macro's clock pin is at its top in R0, which in a hanging
+row is the end farthest from the logic. In the first layout the coefficient
+stores' pins trailed the registers by up to 60 ps for that reason (run record
+"Square derivative: layout attempts"), so the north row stands flipped about
+its horizontal axis (MX with pins west, R180 with pins east), with every clock
+pin 0.3 um above the macro's lower edge. The south row stands upright, whose
+clock pins are at the top, next to the logic.
+
+The remaining 62.6 um of the north row go to three pair channels and the west
+space, each sized to the wires that leave it. The positions are lower-left
+corners on the die, from ``make square-final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x, y (um)
+     - pin edge faces
+   * - spectrum buffer 0
+     - MX
+     - 17.54, 116.57
+     - west space, 16.19 um to the core edge
+   * - spectrum buffer 1
+     - R180
+     - 35.31, 116.57
+     - spectrum channel, 14.04 um (534 signal pins)
+   * - spectrum buffer 2
+     - MX
+     - 66.07, 116.57
+     - spectrum channel
+   * - coefficient store 0
+     - R180
+     - 83.87, 116.57
+     - coefficient channel, 22.68 um (1,046 signal pins)
+   * - coefficient store 1
+     - MX
+     - 139.80, 116.57
+     - coefficient channel
+   * - decision store 0
+     - R180
+     - 174.14, 158.57
+     - decision channel, 9.72 um (150 signal pins)
+   * - decision store 1
+     - MX
+     - 192.22, 158.57
+     - decision channel
+   * - forward line, 256 samples
+     - R0
+     - 114.79, 1.39
+     - the open logic west of it
+   * - forward line, 128 samples
+     - MY
+     - 124.22, 1.39
+     - channel of 10.82 um
+   * - forward line, 64 samples
+     - R0
+     - 143.40, 1.39
+     - same channel
+   * - inverse line, 256 samples
+     - MY
+     - 152.82, 1.39
+     - channel of 10.83 um
+   * - inverse line, 128 samples
+     - R0
+     - 172.01, 1.39
+     - same channel
+   * - inverse line, 64 samples
+     - MY
+     - 181.43, 1.39
+     - a 10.82 um strip at the east edge
+
+The channels are sized by the wires that leave them upright and then turn
+into the logic at the mouth. A channel offers about 64 vertical tracks a
+micron on M3, M5 and M7 before the grid's M5 straps, so the coefficient
+pair's 1,046 wires need about 16 um at full use, and the released 13.23 um
+was the least it routed through. It gets 22.68 um, since its tightest spot in
+a first global route, at the mouth, stood at 106% (design review, Q6). The
+spectrum pair's 534 wires get 14.04 um, and the decision pair's 150 wires
+9.72 um, above the flow's minimum of 8 um. The west space keeps the rest
+(16.19 um). It carries the first spectrum buffer's pins and the spectra's
+input registers beside their pins. The south row's channels carry about 420
+wires each over 28 to 33.6 um.
+
+Each channel, over the full height of the taller macro of its pair, and the
+east strip take a soft blockage, so that global placement leaves them to the
+buses and repair may still use them. A band 10.8 um deep below each north
+channel's mouth is also soft-blocked, and the gaps between backs take no
+cells. The south row's first delay line faces west into the open logic. With
+the released alternation that line faced east into its channel, and a global
+route overflowed over the macro, where its read data crossed to registers
+placed west of it (run record).
+
+.. figure:: ../runs/placement_square.png
+   :width: 60%
+
+   The placed derivative (``make square-picture``), cell density over the
+   core: the north row with its channels and west space, the delay lines in
+   the south-east corner, the pins on the west edge.
+
+The logic lies in the band between the rows (about 80 um high, the whole
+width), in the west part below the north row, and in the channels' mouths.
+The data ring (multiply array, inverse transform, slicer, decision store,
+remodulator, forward transform) runs in the east half, between the
+coefficient and decision stores above and the delay lines below, and the
+register slave and port logic stay at the west edge.
+
+Pins
+~~~~
+
+All 339 signal and clock pins stand on the west edge on M4, on the tracks
+nearest an even spread over the core's height (0.576 or 0.624 um apart),
+north to south, with bits ascending north to south, I before Q. The order
+follows where each bus goes. The handshakes of the spectra and coefficients
+reach the sequencer without a register, and their ready outputs pass the
+reset gate (design review, Q3), so they close their groups next to the clock
+and reset pins in the middle of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - y (um)
+     - destination
+   * - ``spec_data``, ``spec_valid``, ``spec_ready``
+     - 50
+     - 200.3 to 171.5
+     - the spectrum buffers, the north-west macros
+   * - ``coef_data``, ``coef_valid``, ``coef_ready``
+     - 130
+     - 170.9 to 95.1
+     - the coefficient stores, north middle
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 36
+     - 94.5 to 73.9
+     - the clock root at the middle of the edge; the chains
+   * - ``soft_valid``, ``soft_data``
+     - 33
+     - 73.4 to 54.5
+     - the slicer
+   * - ``pclk``, ``preset_n``, ``apb_*``
+     - 90
+     - 54.0 to 1.6
+     - the register slave at the south-west
+
+Port registers
+~~~~~~~~~~~~~~
+
+Global placement draws a data input's register toward the logic it feeds,
+which put the coefficient registers up to 219 um from their pins and that
+wire on the 400 ps port budget (design review, Q4). Before design repair,
+``square/port_registers.tcl`` therefore sets each data input's register
+(``spec_word``, ``coef_word``) and each soft output's register with its reset
+gate and the inverters between them down beside its pin, in four columns a
+few microns inside the west edge, after taking out the buffers and inverters
+that placement had strung toward the old place. In the committed layout it
+moved the cells of 190 ports (235 cells): every data input and 14 of the 33
+soft outputs. The second coefficient stage then carries the long wire within
+a whole period. The other 19 soft outputs stay where placement put them,
+since their registers do not feed the pin alone.
+
+Timing
+~~~~~~
+
+The long wires of the plan lie on register-to-register paths of a whole
+period (888.8 ps less 25 ps and 5% derate). The port budgets bind the short
+paths at the edge and the handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - longest wire
+     - stages
+   * - spectra to the spectrum buffers
+     - pins to the spectrum channel, about 100 um
+     - input register at the pin, then the write register at the macro
+   * - coefficient words to the stores
+     - pins to the coefficient channel, about 220 um
+     - input register at the pin, a second stage, the write register
+   * - decision store to the remodulator
+     - decision channel to the forward lines, about 200 um
+     - read data straight into a register, then the remodulator
+   * - soft symbols to their pins
+     - slicer to the west edge, about 180 um
+     - output register at the pin, gated by the reset
+   * - handshakes
+     - pins to the sequencer and the reset gate, about 100 um
+     - none inside the budget
+
+The run record gives the worst slack of each group from sign-off.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the stepping's, rails on M1 and M2, straps on M5 and M6, a mesh
+on M7 and M8 at the same pitches, and the macro grid's M5 straps every
+1.08 um. The chip's M9 straps keep the released phase and pitch (every
+10.8 um, VDD and VSS in turn), so each rail is fed every 21.6 um along each
+M8 strap, at x = 2.43 + 21.6 n um for VDD and 13.23 + 21.6 n um for VSS. The
+sources in ``signoff/fde_square.toml`` are these crossings. The last VSS feed
+stands 14.6 um inside the east edge of the core. The macros near the east edge
+are the decision stores (1 mW each) and the 64-sample inverse line, which
+sits between a VSS and a VDD feed, as its twin does in the released layout.
+The load per um2 is the stepping's, so the estimate was the stepping's drop
+of about 1.1%, which sign-off confirms (run record).
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge. The farthest sink, in the
+north-east corner, is about 300 um of Manhattan distance from the pin,
+against 335 um in the released outline, so the tree plan's 300 ps of
+insertion and nine levels stand. The tree takes the stepping's macro-port
+gates and the causes found in its clock report:
+
+- The gates of each branch hang from one buffer (BUFx12f) on the input net of
+  the branch buffer's driver, one level up, so that a branch net carries one
+  buffer input in place of up to four gate clock pins, and the gated macro
+  pins stay as many stages from the root as the registers.
+- The tree is built against a clock-path transition limit of 60 ps, the
+  finish step's own aim. In the stepping the builder aimed only at the
+  register pins, and the finish step then sized one branch buffer up
+  (BUFx4f to BUFx6f), which made its 113 registers 9 ps early (run record
+  "Low-power stepping: clock skew and cell growth against production").
+- After the build, a leaf buffer whose registers all arrive more than 12 ps
+  before the latest register gets a buffer on its input, one at a time, as
+  long as that does not make it the latest.
+- A gated macro whose pins still fall after the 40 ps window takes its gate's
+  clock from the feed's input net, one stage earlier, where that brings it
+  nearer the window's middle (design review, Q5). With the north row flipped
+  no macro needs it, and the early ones are padded as before.
+
+The aim is a register skew of at most 25 ps at SS in the clock report, with
+the SRAM pins within 0 to 40 ps after the registers.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are the stepping's twelve gates and flops with a tie cell, on
+an 8 by 8 grid over the square. The 8 grid points that fall on a macro and
+find no free point within half a step along their row are left out, so 56
+groups stand (672 spare cells and 56 tie cells, about 1.1% of the
+synthesized cells), 16 of them in the north row's channels and west space.
+
 Verification
 ------------
 
