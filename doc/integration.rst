@@ -13,7 +13,9 @@ layout, ``grade``, is the production revision's function laid out anew for
 stepping ``lp``, is the production revision's function at the production
 clock, laid out anew with the macros' clocks gated, in the same outline and
 pins. Its metal revision ``lp_metal`` changes two register rules in metal
-alone, on the stepping's base layers.
+alone, on the stepping's base layers. The square derivative ``square`` is the
+metal revision's function in a square outline of its own, 201.96 um a side,
+with every pin on the west edge.
 
 Telling the revisions apart
 ---------------------------
@@ -121,6 +123,119 @@ The other 57 groups are untouched. In all, 708 spares are left: 117 INVx2,
 118 BUFx2, 117 NAND2x1, 118 NOR2x1, 60 AOI22x1, 58 OAI22x1 and 120 DFFHQNx1.
 A later change in group 2 has no NAND2 or NOR2 left there and should take
 group 1 or 3, about 28 um away.
+
+Square derivative
+-----------------
+
+The square derivative ``square`` is the metal revision's function for a chip
+whose slices stand in a column beside a spine that runs north to south.
+Software cannot tell it from the metal revision: ``ID`` reads 0x46444533,
+every register and its rules are the metal revision's, and the ports'
+protocols, cycle behavior, latency and throughput are the same (the metal
+revision's bench passes on its RTL with the same cycle figures). What
+differs is physical:
+
+- outline: a square die of 201.96 x 201.96 um (40,788 um2), with the core
+  1.35 um inside each edge;
+- pins: all 339 signal pins on the west edge (table below), none on the
+  other edges;
+- timing and power views: the derivative has its own layout, clock tree,
+  GDS, netlist, SPEF and timing models (``make handoff REVISION=square``),
+  written at the production constraints, and a chip must time and merge it
+  with its own views;
+- spare cells: 56 groups on an 8 by 8 grid, the points that fell on a macro
+  left out, named and tied as in the stepping.
+
+Pins. Each pin is a 0.6 x 0.024 um shape on M4 at the die's west edge, at
+x = 0, on the M4 tracks nearest an even spread over the core's height, so
+0.576 or 0.624 um apart. Groups run north to south, bits ascending north to
+south, I before Q. The y figures are pin centres on the die. Budgets are
+those of the released revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - bits
+     - y (um)
+     - clock
+     - budget
+   * - ``spec_data``
+     - in
+     - 48
+     - 200.32 to 172.67
+     - ``clk``
+     - 356 ps
+   * - ``spec_valid``, ``spec_ready``
+     - in, out
+     - 2
+     - 172.09, 171.52
+     - ``clk``
+     - 356 ps
+   * - ``coef_data``
+     - in
+     - 128
+     - 170.94 to 96.30
+     - ``clk``
+     - 400 ps
+   * - ``coef_valid``, ``coef_ready``
+     - in, out
+     - 2
+     - 95.68, 95.10
+     - ``clk``
+     - 400 ps in, 356 ps out
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 4
+     - 94.52 to 92.75
+     - clock, asynchronous, test
+     - 
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - 92.17 to 73.93
+     - shift
+     - 40% of 10 ns
+   * - ``soft_valid``, ``soft_data``
+     - out
+     - 33
+     - 73.36 to 54.54
+     - ``clk``
+     - 356 ps
+   * - ``pclk``, ``preset_n``
+     - in
+     - 2
+     - 53.96, 53.39
+     - clock, asynchronous
+     - 
+   * - ``apb_addr`` to ``apb_prot``
+     - in
+     - 54
+     - 52.76 to 21.61
+     - ``pclk``
+     - 2.5 ns
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - out
+     - 34
+     - 21.04 to 1.64
+     - ``pclk``
+     - 2.5 ns
+
+Supply. ``VDD`` and ``VSS`` are the block's horizontal M8 straps, 1.6 um
+wide, from x = 1.35 to 200.61 um: 18 ``VDD`` straps centred at
+y = 6.65 + 10.8 k um (k = 0 to 17) and 19 ``VSS`` straps at
+y = 4.05 + 10.8 k um (k = 0 to 18). The chip's vertical M9 straps keep the
+released pitch and phase in the square slot, every 10.8 um, VDD and VSS in
+turn, so that sign-off takes the feeds at x = 2.43 + 21.6 n um for VDD
+(n = 0 to 9, ten a strap) and x = 13.23 + 21.6 n um for VSS (n = 0 to 8, nine
+a strap), the sources in ``signoff/fde_square.toml``. The last VSS feed then
+stands 14.6 um inside the core's east edge. A chip that moves its M9 straps
+in this slot must keep at least that density and should give the block its
+feed points for a new drop analysis.
+
+Clock. ``clk`` enters at the middle of the west edge, and the tree's
+insertion and skew are the derivative's own (table under Clocks and resets).
 
 Speed grade
 -----------

@@ -337,7 +337,11 @@ behavior and timing at the ports are the production revision's, and software
 cannot tell the two apart (specification, Low-power stepping). The metal
 revision is the low-power stepping changed in metal alone: its ``ID`` differs,
 and a write to a read-only register is answered with an error
-(specification, Metal revision). Everything else is the stepping's.
+(specification, Metal revision). Everything else is the stepping's. The
+square derivative is the metal revision's function in a square layout with
+its pins on the west edge: its registers, ports, cycle behavior and timing at
+the ports are the metal revision's, and software cannot tell the two apart
+(specification, Square derivative).
 
 .. list-table::
    :header-rows: 1
@@ -348,15 +352,18 @@ and a write to a read-only register is answered with an error
      - speed grade
      - low-power stepping
      - metal revision
+     - square derivative
    * - ``ID``
      - 0x46444531
      - 0x46444532
      - 0x46444532
      - 0x46444532
      - 0x46444533
+     - 0x46444533
    * - ``ERROR_P0S``, ``ERROR_P0W``, ``ERROR_C1``, ``ERROR_C2``
      - keep the last job's figure across ``CLEAR``
      - set to zero by ``CLEAR``, like the counters
+     - as production
      - as production
      - as production
      - as production
@@ -366,8 +373,9 @@ and a write to a read-only register is answered with an error
      - as base
      - as base
      - high with ``apb_ready``: the write is ignored
+     - as metal revision
 
-In the metal revision ``apb_slverr`` is high with ``apb_ready`` for:
+In the metal revision and the square derivative ``apb_slverr`` is high with ``apb_ready`` for:
 
 - a read or a write of an address of 0x030 or above, as in every revision;
 - a write to ``ID`` (0x000) or to any word from 0x008 to 0x02C, whatever its
