@@ -131,8 +131,8 @@ ahead of the bulk, which starts at 295.6 ps. The builder's own summary for
      - 682
      - 589
 
-Both are within the clock tree plan's 25 ps for the tree's own skew. We did
-not trace why the builder took one stage fewer for that group.
+Both are within the clock tree plan's 25 ps for the tree's own skew. The
+cause of the group's lead is traced below (Cause of the early leaf group).
 
 The extra hold cells of the stepping follow its skew. Of the hold cells on
 paths between two registers (1,993 in production, 2,689 in the stepping), 607
@@ -294,6 +294,90 @@ as planned. The hold cells add 613 cells and 56.2 um2 with the skew above.
 The gates add 10.5 um2 over the feeds they replace, the tree is 116 buffers
 smaller, and 722 fewer synthesized cells remain after placement.
 
+Cause of the early leaf group
+-----------------------------
+
+We rebuilt the stepping's tree on a copy of its placement database with the
+flow's settings, hooks and libraries on four threads, and timed it on
+placement estimates after ``set_wire_rc -clock -layers {M4 M5}``. The rebuild
+gave the release run's tree (the same summary lines and the same 7-stage
+group). Our timer reads about 15 ps more than the builder's own summary
+throughout.
+
+The group is not early when the tree is built. The builder balances latency,
+not levels, and made up for the missing stage with a weak branch buffer:
+``clkbuf_4_3__f_clk`` was built as a BUFx4f driving eight BUFx8 leaf buffers
+over 42 by 32 um, where its two sister branches have a BUFx12f, a BUFx4f and
+eight BUFx4f leaves. The edge at the group's leaf inputs was 67.6 ps, the
+only clock net of the built tree above 60 ps, and that slow edge stood in for
+the stage. Just after the build the group read 311.8 to 314.1 ps against
+312.5 to 326.8 ps for the rest. The builder aims its slew at the register
+pins alone, and nothing bounds it inside the tree below the 75 ps limit:
+
+.. code-block:: text
+
+   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 45.0 ps at the registers (-max_slew and -load_ratio) and drive 24 pin(s) at most (-sink_clustering_size).
+   [INFO CTS-0102]  Path depth 7 - 9
+   Clock buffers sized up for slew: 2
+
+The finish step then sizes up each clock driver whose net passes 60 ps. It
+raised ``clkbuf_4_3__f_clk`` from BUFx4f to BUFx6f (the second sized buffer;
+the other was ``clkbuf_2_2_0__013644_`` under the new gates), which cut the
+edge at the leaf inputs to 49 ps and their arrival by 9.2 ps, and moved the
+113 registers to 298.5 to 300.9 ps. No later step rebalances them, so they
+lead the bulk by 14 ps. Level balancing is always on in this builder, and the
+group had passed the skew limit at build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on the stepping's placement
+     - registers at each stage count
+     - tree buffers
+     - skew after the finish step (ps)
+     - with the gates' clock inputs off (ps)
+   * - as released
+     - 7: 113, 8: 11,775, 9: 48
+     - 700
+     - 44.7
+     - 28.5
+   * - ``-balance_levels``, or ``-max_skew 10``
+     - as released
+     - 700
+     - 44.7
+     - not run
+   * - clock-path transition limit of 60 ps before the build
+     - 8: 8,146, 9: 1,162, 10: 2,628
+     - 745
+     - 29.8
+     - 13.5
+   * - BUFx4f taken off the buffer list
+     - 8: 4,070, 9: 4,076, 10: 3,790
+     - 740
+     - 27.6
+     - 11.5
+   * - cluster diameter of 20 um
+     - 8: 8,146, 9: 3,790
+     - 786
+     - 30.8
+     - 17.0
+
+Under the 60 ps limit the builder leaves no clock net above 60 ps, the finish
+step sizes only the two drivers whose nets carry macro gates, and the 113
+registers are 10 stages from the port. It costs 45 buffers, and the bulk
+comes 13 ps later. Without BUFx4f the bulk comes 24 ps later. The square
+derivative therefore builds its tree under the 60 ps clock-path limit
+(``FDE_TREE_CLOCK_SLEW`` in ``flow/cts_setup.tcl``), with the gates fed one
+level up and a final padding of early leaves; its figures are in the run
+record "Square derivative: layout attempts". The limit stays in the flow's
+own constraints after the tree step, which no later repair reads for clock
+nets, and sign-off reads the production constraints.
+
+These trials were not legalized after repair, routed or signed off; they
+rest on placement estimates at SS. Why the builder chose a weak branch
+buffer here, and not a stacked one as in the sister branches, is not in its
+log.
+
 Next layout
 -----------
 
@@ -366,10 +450,10 @@ Not checked
   buffers set down over existing cells and not legalized, and these estimates
   read the SRAM lag about 28 ps longer than the sign-off parasitics do.
 - The gate swap kept the released wires and parasitics.
-- We did not find why the tree builder gave one group a stage fewer, and
-  ``-balance_levels`` was not tried.
+- The tree builder's choice of a weak branch buffer for the early group is
+  not explained by its log (Cause of the early leaf group).
 - The hold attribution takes the worst path through each hold cell at SS
   only. Our sessions do not set the port budgets as sign-off does, so paths
   from and to ports were not judged.
-- The second clock buffer that the finish step sized up in the stepping
-  was not identified.
+- The trials of the cause section are placement estimates of a rebuilt
+  tree, not routed layouts.
