@@ -114,3 +114,26 @@ fde_lp_metal,setup_slack_ns,0.031315
 fde_lp_metal,synth_cells,59658
 fde_lp_metal,timed_endpoints,52032
 fde_lp_metal,wire_length_um,396769
+fde_square,bench_boundary_cost_cycles,2445
+fde_square,bench_boundary_cost_cycles_2618,2095
+fde_square,bench_boundary_cost_cycles_3000,1437
+fde_square,bench_boundary_cost_cycles_5000,0
+fde_square,bench_boundary_interval_cycles,4493
+fde_square,bench_cycles_per_pair,2048
+fde_square,bench_idle_hold_cycles,0
+fde_square,bench_last_beat_wait_cycles,0
+fde_square,bench_latency_cycles,4164
+fde_square,bench_periodic_hold_cycles,0
+fde_square,cell_area_um2,12339.8
+fde_square,core_area_um2,39704.5
+fde_square,die_area_um2,40787.8
+fde_square,excepted_endpoints,1308
+fde_square,exceptions,16
+fde_square,hold_slack_ns,0.007025
+fde_square,max_delays_ns,15.8888
+fde_square,period_ns,0.8888
+fde_square,power_mw,109.283
+fde_square,setup_slack_ns,0.025795
+fde_square,synth_cells,59658
+fde_square,timed_endpoints,52032
+fde_square,wire_length_um,459384
