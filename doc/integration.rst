@@ -585,11 +585,26 @@ the pin.
      - not read
      - not read
      - not read
+   * - ``clk``, square derivative
+     - 888.8 ps
+     - 271 to 300 ps
+     - 157 to 174 ps
+     - not read
+     - not read
+     - not read
+   * - ``pclk``, square derivative
+     - 5 ns
+     - 131 to 134 ps
+     - 80 to 83 ps
+     - not read
+     - not read
+     - not read
 
-The stepping's insertion figures are the clock report's register latencies
-(``make lp-clocks``, on sign-off's parasitics of the stepping); its mean
-arrival, pin transition and pin capacitance were not read from its sign-off
-run, and its timing models carry its own insertion.
+The stepping's and the derivative's insertion figures are the clock report's
+register latencies (``make lp-clocks`` and ``make square-clocks``, on the
+sign-off parasitics of each); their mean arrival, pin transition and pin
+capacitance were not read from their sign-off runs, and their timing models
+carry their own insertion.
 
 Estimator and spine
 -------------------

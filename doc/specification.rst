@@ -1079,7 +1079,8 @@ paths at the edge and the handshakes.
      - pins to the sequencer and the reset gate, about 100 um
      - none inside the budget
 
-The run record gives the worst slack of each group from sign-off.
+The run record gives the worst slack of each group on sign-off's parasitics;
+the handshakes are the tightest (``coef_valid`` +49.5 ps at SS).
 
 Power grid
 ~~~~~~~~~~

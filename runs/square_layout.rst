@@ -168,6 +168,58 @@ derivative's rows of runs/signoff.csv.
      - 13.9%, 3.1%
      - 11.1%, 2.5%
 
+Ports
+~~~~~
+
+Worst slack of each port group at SS in attempt 4, from one query of
+sign-off's SS parasitics with the production constraints read as sign-off
+reads them (the budgets counted from the mean clock arrival), with the path's
+ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup (ps)
+     - hold (ps)
+     - worst setup path
+   * - ``spec_data`` in
+     - +268.6
+     - +67.3
+     - ``spec_data[39]`` to ``spec_word[39]``
+   * - ``spec_valid`` in
+     - +74.9
+     - +93.6
+     - to ``u_seq.in_flight[2]``
+   * - ``spec_ready`` out
+     - +97.4
+     - +264.1
+     - from ``u_clk_reset.second_stage`` (the reset gate)
+   * - ``coef_data`` in
+     - +218.9
+     - +67.0
+     - ``coef_data[67]`` to ``coef_word[67]``
+   * - ``coef_valid`` in
+     - +49.5
+     - +57.2
+     - to ``u_seq.pairs_left[2]``
+   * - ``coef_ready`` out
+     - +174.7
+     - +215.0
+     - from ``u_clk_reset.second_stage``
+   * - ``soft_valid``, ``soft_data`` out
+     - +85.3
+     - +151.8
+     - from ``u_clk_reset.second_stage`` to ``soft_data[24]``
+   * - APB in, out
+     - +1,603.0, +1,830.8
+     - +100.8, +217.0
+     - ``apb_addr[9]`` to ``u_regs.apb_rdata[11]``; the ``pclk`` reset to
+       ``apb_ready``
+
+The handshakes are the tightest ports, as the plan's read found (design
+review, Q3): ``coef_valid`` reaches the sequencer with 49.5 ps to spare.
+
 Register skew
 ~~~~~~~~~~~~~
 
@@ -318,8 +370,8 @@ folder was overwritten by the next run.
 Not checked
 -----------
 
-- The port slack table of the specification (Square derivative, Timing)
-  rests on one query of the sign-off parasitics, below; sign-off's slack
-  check judges every port.
+- The port slack table above rests on one query of the sign-off
+  parasitics at SS; sign-off's slack check judges every port in both modes
+  and corners.
 - Attempt 3's power by kind, and the cause of its 1.51 mW lower figure.
 - The trial late-branch sizing was judged on the flow's estimate alone.
