@@ -140,6 +140,18 @@ own checks:
 The run with ``--record`` that followed on the same layout wrote the
 derivative's rows of runs/signoff.csv.
 
+The flip has a cost at placement. In MX the coefficient stores' read data
+pins, which sit at the bottom of the macro in R0, stand at the far end of the
+channel, and the placed timing before the tree step's repair (``make
+square-timing``, ideal clocks) read -137.0 ps, from the store's read path
+into ``u_coef_store.coef_b``, where attempt 1 read -6.7 ps and attempt 3
+-36.9 ps. That is outside the 5% of the period (44.4 ps) by which a
+floorplan is judged at placement. Repair after the tree closed it: global
+routing read +19.4 ps and sign-off +25.8 ps, so the route went ahead on the
+global-route figure. A layout with the clock pins near the logic and the read
+data near it too would need the stores upright with their clock fed up the
+channel by a stronger stage; that was not tried.
+
 .. list-table::
    :header-rows: 1
 

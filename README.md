@@ -212,7 +212,10 @@ leaves cannot reach, and a layout that read 24.1 ps missed the SRAM window
 goal, 0.72 mW of margin, where the stepping had 2.81 mW. Its handshake ports
 reach the sequencer and the reset gate without a register (design review,
 Q3), at +49.5 ps at the tightest, and 19 of its 33 soft outputs keep their
-registers where placement put them.
+registers where placement put them. Its flipped north row puts the
+coefficient stores' read data at the far end of their channel: placed timing
+before the tree step's repair read -137.0 ps, outside the 5% by which a
+floorplan is judged at placement, and global routing +19.4 ps.
 
 ## Layout of the repository
 
