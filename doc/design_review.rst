@@ -340,16 +340,16 @@ or drop analysis of its own.
        on the north edge, the six delay lines on the south edge, each in the
        released order and pairing.
      - ``make square-check-floorplan`` (two rows, every pin edge facing a
-       channel or open space, the coefficient pair across 13.23 um or more);
-       global routing without overflow (run record "Square derivative:
-       layout attempts")
+       channel or open space, the coefficient pair across 13.23 um or more):
+       passed; global routing without overflow in attempts 2 to 4 (run
+       record "Square derivative: layout attempts")
    * - Q2
      - The limits' comment put the side at about 201.9 um at 54%, but 54.0%
        needs 740 rows and 41,006 um2, over the 40,801 um2 goal.
      - minor
      - 738 rows, a core of 199.26 um and a die of 201.96 um a side, at 54.2%.
-     - ``make square-cells`` (utilization, aspect, rows) and sign-off's die
-       area goal
+     - ``make square-cells`` (54.1%, 1:1, 738 rows) and sign-off's die area
+       goal (40,788 um2): passed
    * - Q3
      - The plan said every port is one register from its pin. The handshake
        inputs reach the sequencer without a register (``spec_valid`` 440
@@ -363,8 +363,8 @@ or drop analysis of its own.
        reset pins in the middle of the edge (``spec_valid`` and
        ``spec_ready`` after ``spec_data``, ``coef_valid`` and ``coef_ready``
        after ``coef_data``), and the timing table lists them.
-     - Sign-off's port budgets (slack, func at SS and FF); the table of port
-       slacks in the run record
+     - Sign-off's port budgets (slack, func at SS and FF): passed; the run
+       record's port table (``coef_valid`` +49.5 ps at SS, the tightest)
    * - Q4
      - Nothing placed the data inputs' registers at their pins: the
        ``coef_word`` registers stood 127 um from their pins on average and
@@ -377,7 +377,8 @@ or drop analysis of its own.
        buffers that placement had strung toward the old place are taken out
        (``square/port_registers.tcl``). The second coefficient stage then
        carries the long wire within a whole period.
-     - The flow's log (ports and cells moved); sign-off's port budgets
+     - The flow's log (190 ports, 235 cells moved); sign-off's port budgets:
+       passed (``coef_data`` +218.9 ps at SS)
    * - Q5
      - The second coefficient store's gated clock pin was the tree's latest
        point, up to 396.5 ps at SS against register leaves at 312.9 to
@@ -389,8 +390,9 @@ or drop analysis of its own.
        clock from the feed's input net, one stage earlier, where that brings
        it nearer the window's middle (``flow/cts_finish.tcl``, late gated
        macros).
-     - ``make square-clocks`` on the sign-off parasitics (SRAM pins inside
-       the window)
+     - ``make square-clocks`` on the sign-off parasitics: missed by 19.9 ps
+       in attempt 3, which led to the north row standing flipped; passed in
+       attempt 4 (SRAM pins 289.1 to 313.3 ps, registers 271.0 to 300.2 ps)
    * - Q6
      - Global routing needed its extra rounds at the mouth of the coefficient
        channel, whose tightest spot stood at 106% of what detailed routing can
@@ -400,8 +402,9 @@ or drop analysis of its own.
      - The coefficient channel takes 3.24 um from the west space (22.68 um),
        and a band 10.8 um deep below each north channel's mouth is kept to
        half density.
-     - Global routing without overflow and detailed routing without
-       violations at the channel mouths
+     - Global routing without overflow and sign-off's DRC and routing checks:
+       passed in attempts 3 and 4, although the first rounds of global routing
+       still read 108% at the coefficient channel's mouth
    * - Q7
      - A channel's soft blockage was cut from the R0 macro alone, so 5.6 um
        beside the taller 256-sample inverse line, with its clock pins, was
