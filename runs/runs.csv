@@ -40,3 +40,9 @@ square attempt 1,square_layout.rst,global route: no overflow with the stepping's
 square attempt 2,square_layout.rst,global route (south row turned; tree under a 60 ps clock-path limit and leaf padding),flow at global route,+19.9,0,+29.7,+10.1,0,,,,,,,,
 square attempt 3,square_layout.rst,GDS and whole sign-off: every check but record passed; clock report missed the SRAM window by 19.9 ps,sign-off (production constraints),+30.2,0,,+9.9 (worst of all modes),0,0,61.46,12243,3.12,13.94,24.1 (clock report),323.1 (clock report),
 square attempt 4,square_layout.rst,GDS and whole sign-off: SIGNOFF PASS with --record; every own check passed,sign-off (production constraints),+25.8,0,+27.9,+9.6 (shift +7.0),0,0,61.71,12340,2.54,11.12,29.2 (clock report),300.2 (clock report),1.00 (sign-off)
+release 1.5 base clean checkout,release_1_5.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off,+35.4,0,+24.8,+5.5,0,0,59.46,11423,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.5 production clean checkout,release_1_5.rst,timing and functional ECOs to GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+35.4,0,+19.9,+4.6,0,0,59.46,11425,3.0,10.5,15.3,305,1.14 (sign-off)
+release 1.5 speed grade clean checkout,release_1_5.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (speed-grade constraints),+25.3,0,+23.8,+7.7,0,0,61.31,12157,2.4,13.9,21.6 (clock report),330.8 (clock report),1.25 (sign-off)
+release 1.5 low-power stepping clean checkout,release_1_5.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+31.3,0,+27.0,+9.0 (shift +7.7),0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)
+release 1.5 metal revision clean checkout,release_1_5.rst,metal ECO on the stepping's database and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+31.3,0,+27.0,+9.0 (shift +7.8),0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)
+release 1.5 square derivative clean checkout,release_1_5.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+25.8,0,+27.9,+9.6 (shift +7.0),0,0,61.71,12340,2.54,11.12,29.2 (clock report),300.2 (clock report),1.00 (sign-off)

@@ -37,6 +37,28 @@ Square derivative (macros in a north and a south row, pins on the west edge):
 
 <img src="runs/layout_square.png" alt="Routed square derivative" width="320">
 
+## Release 1.5
+
+Release 1.5 is commit 7527065. `make signoff SIGNOFF_FLAGS=--release` ran once
+on a clean checkout of that commit, beside the lock folder and with an empty
+HOME, in 132 minutes, and then `make handoff-all` in the same clone
+(runs/release_1_5.rst).
+
+- Base, production, speed grade, low-power stepping and metal revision:
+  **SIGNOFF PASS fde** (29 checks passed), **fde_eco** (30), **fde_1250**
+  (30), **fde_lp** (30) and **fde_lp_metal** (30), with the release bars, at
+  release 1.4's figures, and every own check of the five passed.
+- Square derivative (the metal revision's function in a die of 201.96 um a
+  side with every pin on the west edge): **SIGNOFF PASS fde_square** (29
+  checks passed), with the release bars, and every own check passed:
+  floorplan (two rows, west-edge pins, 1:1), scan shift through 16 chains,
+  four-state checks on RTL and netlist, cell report (54.1%, SLVT 11.1%, hold
+  buffers 2.5%), clock report (skew 29.2 ps at SS against the limit of
+  44.4 ps and the aim of 25 ps; SRAM pins inside their window) and power
+  (109.28 mW against the goal of 110 mW).
+- Hand-off views of all six were built and checked (`make handoff-all`).
+- `signoff/pending` is empty.
+
 ## Release 1.4
 
 Release 1.4 is commit 24ca4fc. `make signoff SIGNOFF_FLAGS=--release` ran once
@@ -277,8 +299,8 @@ ended:
 - gates: the stepping's cut-enable check for each gate.
 
 It ends with a line `ci: N passed, N failed`. On a clean clone with an empty
-HOME it took 820 s beside another run on the machine, against 1,289 s when
-the steps ran one after the other (runs/release_1_4.rst).
+HOME it took 502 s for 31 steps beside another run on the machine
+(runs/release_1_5.rst).
 
 `make signoff` rebuilds the base from synthesis to GDS, runs the whole
 `signoff run signoff/fde.toml` and the project's own checks (floorplan, scan
