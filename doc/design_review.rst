@@ -400,8 +400,11 @@ or drop analysis of its own.
        turn of its 1,050 wires into the logic.
      - major
      - The coefficient channel takes 3.24 um from the west space (22.68 um),
-       and a band 10.8 um deep below each north channel's mouth is kept to
-       half density.
+       and a band 10.8 um deep below each north channel's mouth is a soft
+       blockage, so that global placement leaves it to the wires and later
+       steps may still put buffers there (a partial blockage at half density
+       was refused by the detailed placer, which then cannot place the taps
+       under it).
      - Global routing without overflow and sign-off's DRC and routing checks:
        passed in attempts 3 and 4, although the first rounds of global routing
        still read 108% at the coefficient channel's mouth

@@ -18,7 +18,7 @@ export FDE_NORTH_ORIENTATIONS = MX R180 MX R180 MX R180 MX
 export FDE_NORTH_CHANNELS = 9.72 22.68 14.04
 export FDE_SOUTH_ORIENTATIONS = R0 MY R0 MY R0 MY
 export FDE_SOUTH_CHANNELS = 10.8 10.8 10.8
-# Depth of the half-density band below each north channel's mouth
+# Depth of the soft-blocked band below each north channel's mouth
 export FDE_MOUTH_DEPTH = 10.8
 
 # PINS

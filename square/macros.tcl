@@ -75,8 +75,8 @@ dict for {side names} $row_names {
 
 # CHANNEL WIDTHS
 # Listed east to west: the space east of an eastmost macro with pins east, then each pair's
-# channel. The
-# north row's are sized to each pair's buses, and the space west of each row takes the rest.
+# channel. The north row's are sized to each pair's buses, and the space west of each row takes
+# the rest.
 set gap $::env(FDE_MACRO_GAP)
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
