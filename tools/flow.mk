@@ -212,3 +212,16 @@ x-check-netlist:
 	set -o pipefail; $(SIMULATOR) sim --top x_check -nospecify --threads 3 $(KIT_MODELS) $(MACRO_MODELS) $(X_WORK)/netlist.v \
 	  scripts/x_check.sv | tee $(X_WORK)/simulation.log | grep -v warning
 	grep -q '^X CHECK PASS' $(X_WORK)/simulation.log
+
+# DESIGN REPAIR ALONE
+# The placement buffers of a saved global placement are taken out and design repair alone
+# buffers that placement again, under the flow's margins (scripts/repair_alone.tcl).
+REPAIR_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+repair-alone:
+	@test -f $(REPAIR_DB) || { echo "repair-alone: $(REPAIR_DB) is missing"; exit 1; }
+	set -o pipefail; REPAIR_DB=$(REPAIR_DB) REPAIR_SDC=$(FLOW_RESULTS)/2_floorplan.sdc \
+	REPAIR_LIBS="$(call flow_variable,SLOW_LIB_FILES)" REPAIR_RC=$(call flow_variable,SET_RC_TCL) \
+	REPAIR_DONT_USE="$(call flow_variable,DONT_USE_CELLS)" REPAIR_SLEW_MARGIN=$(call flow_variable,SLEW_MARGIN) \
+	REPAIR_CAP_MARGIN=$(call flow_variable,CAP_MARGIN) \
+	$(LAYOUT) -threads $(THREADS) -exit scripts/repair_alone.tcl | grep -E '^(Placement buffers|Design repair alone|Error)'
