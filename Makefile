@@ -22,7 +22,8 @@ CI_CHAINS = base grade lp square front-end gates
 CI_STEPS_base = place check-floorplan cell-report early equivalence production-bench metal-bench lp-open-equivalence
 CI_STEPS_grade = grade-place grade-check-floorplan grade-frozen grade-cells grade-early grade-equivalence grade-bench
 CI_STEPS_lp = lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence lp-bench
-CI_STEPS_square = square-place square-check-floorplan square-cells square-early square-equivalence
+CI_STEPS_square = square-place square-check-floorplan square-cells square-early square-equivalence \
+  square-b-place square-b-check-floorplan square-b-cells square-b-early square-b-equivalence
 CI_STEPS_front-end = model-test front-end
 CI_STEPS_gates = lp-gate-check-each
 CI_STEPS = $(foreach chain,$(CI_CHAINS),$(CI_STEPS_$(chain)))
@@ -108,7 +109,8 @@ signoff-layout: final
 # revision's whole sign-off (signoff-eco, eco/eco.mk) follows the base's, the speed grade's
 # (signoff-grade, grade/grade.mk) follows that, then the low-power stepping's (signoff-lp,
 # lp/lp.mk), its metal revision's (signoff-metal, eco/metal.mk), and the square derivative's
-# (signoff-square, square/square.mk) comes last.
+# (signoff-square, square/square.mk) follows, and its revision B's (signoff-square-b,
+# square_b/square_b.mk) comes last.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
 FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
@@ -133,6 +135,8 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-metal || { status=1; echo "signoff: signoff-metal failed"; }; \
 	echo "== signoff-square"; \
 	$(MAKE) --no-print-directory signoff-square || { status=1; echo "signoff: signoff-square failed"; }; \
+	echo "== signoff-square-b"; \
+	$(MAKE) --no-print-directory signoff-square-b || { status=1; echo "signoff: signoff-square-b failed"; }; \
 	exit $$status
 
 # CHECKS ON THE PLACED DESIGN
@@ -219,4 +223,5 @@ include grade/grade.mk
 include lp/lp.mk
 include eco/metal.mk
 include square/square.mk
+include square_b/square_b.mk
 include handoff/handoff.mk

@@ -1,7 +1,7 @@
 # REVISIONS
 # Engineering samples ship the base layout, the production stepping the layout of the functional
-# ECO, which follows the timing ECO. The speed grade, the low-power stepping and the square
-# derivative have layouts of their own.
+# ECO, which follows the timing ECO. The speed grade, the low-power stepping, the square
+# derivative and its revision B have layouts of their own.
 REVISION ?= base
 
 HANDOFF_DB_base = $(FLOW_RESULTS)/6_final.odb
@@ -53,6 +53,18 @@ HANDOFF_SDC_func_square = eco/func.sdc
 HANDOFF_SDC_shift_square = eco/shift.sdc
 CHECK_PIN_SIDE_square = W
 CHECK_OUTLINE_square = 201.96 201.96
+
+# Revision B of the square derivative is built by its own make (square_b/square_b.mk). Its
+# abstract must match the square's in outline and pins, so the square's views come first.
+HANDOFF_DB_square_b = $(SQUARE_B_FINAL_DB)
+HANDOFF_DEF_square_b = $(SQUARE_B_FINAL_DEF)
+HANDOFF_NETLIST_square_b = $(SQUARE_B_FINAL_NETLIST)
+HANDOFF_GDS_square_b = $(SQUARE_B_FINAL_GDS)
+HANDOFF_SDC_func_square_b = eco/func.sdc
+HANDOFF_SDC_shift_square_b = eco/shift.sdc
+CHECK_PIN_SIDE_square_b = W
+CHECK_OUTLINE_square_b = 201.96 201.96
+CHECK_SAME_LEF_square_b = build/handoff/square/fde.lef
 
 HANDOFF_DB ?= $(HANDOFF_DB_$(REVISION))
 HANDOFF_DEF ?= $(HANDOFF_DEF_$(REVISION))
@@ -127,6 +139,7 @@ CHECK_SDC_func ?= $(HANDOFF)/fde_func.sdc
 CHECK_SDC_shift ?= $(HANDOFF)/fde_shift.sdc
 CHECK_PIN_SIDE ?= $(or $(CHECK_PIN_SIDE_$(REVISION)),S)
 CHECK_OUTLINE ?= $(or $(CHECK_OUTLINE_$(REVISION)),285.66 142.83)
+CHECK_SAME_LEF ?= $(CHECK_SAME_LEF_$(REVISION))
 CHECK_WORK = $(HANDOFF)/check
 
 # Every check runs even after a failure, and each must print its own pass line.
@@ -151,6 +164,12 @@ handoff-check:
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  done; \
 	done; \
+	if [ -n "$(CHECK_SAME_LEF)" ]; then \
+	  echo "== outline and pins against $(CHECK_SAME_LEF)"; \
+	  if python3 handoff/compare_lef.py $(CHECK_SAME_LEF) $(CHECK_LEF) > $(CHECK_WORK)/same_lef.log 2>&1; \
+	    grep -E '^(ok|FAIL|Traceback)' $(CHECK_WORK)/same_lef.log; grep -q '^HANDOFF CHECK PASS' $(CHECK_WORK)/same_lef.log; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	fi; \
 	echo "== GDS"; \
 	if CHECK_GDS=$(CHECK_GDS) CHECK_LEF=$(CHECK_LEF) CHECK_GDS_ALLOW_EMPTY='$(call flow_variable,GDS_ALLOW_EMPTY)' \
 	  python3 handoff/check_gds.py > $(CHECK_WORK)/gds.log 2>&1; \
@@ -167,3 +186,4 @@ handoff-all:
 	$(MAKE) --no-print-directory handoff REVISION=lp
 	$(MAKE) --no-print-directory handoff REVISION=lp_metal
 	$(MAKE) --no-print-directory handoff REVISION=square
+	$(MAKE) --no-print-directory handoff REVISION=square_b

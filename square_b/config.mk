@@ -1,0 +1,34 @@
+# Revision B of the square derivative: the square's netlist, outline, pins, macro places, tree and
+# spares, with the buffering, sizing and cell choice of placement and repair set for area and
+# power.
+include $(dir $(lastword $(MAKEFILE_LIST)))../square/config.mk
+FDE_SQUARE_B := $(FDE_ROOT)/square_b
+
+# LIBRARIES
+# The netlist is the square's, synthesized with the platform's list of barred cells. Layout may
+# also use the smallest gates (xp sizes), which the platform bars to ease congestion: repair and
+# power recovery then size cells off the critical paths down to them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* SDF* ICG* DFFHQx4*
+# The ports keep the square's buffer. The smallest usable buffer would now be the delay cell
+# HB1xp67, which the port-register step does not take for a buffer, so it would leave every
+# port register where placement put it.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_SL
+
+# MACROS
+# The north row stands upright. Flipped, it put the coefficient stores' read data at the far end
+# of their channel, which cost 1.5 mW in longer nets and their buffers; upright, the clock pins are
+# the ones at the far end, and the tree's late-macro step keeps them inside the SRAM window.
+export FDE_NORTH_ORIENTATIONS = R0 MY R0 MY R0 MY R0
+
+# PLACEMENT
+# Timing-driven placement weights the nets by slack but keeps none of the buffers of its own
+# trial repairs, which answer intermediate placements. Design repair then buffers the final
+# placement once, after the drivers that one size up serves are sized.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_RESIZE_TCL = $(FDE_SQUARE_B)/pre_resize.tcl
+
+# CLOCK TREE AND POWER RECOVERY
+# After the tree's repair, paths with more than 20 ps of setup slack give it up for smaller
+# cells and higher thresholds, and hold is repaired again in both modes.
+export POST_CTS_TCL = $(FDE_SQUARE_B)/cts_finish.tcl
+export FDE_RECOVERY_MARGIN = 20
