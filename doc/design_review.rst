@@ -32,6 +32,14 @@ logic density (0.36 to 0.54 against the placer's 0.62), the pins on the M4
 track grid, the clock pin and the farthest sink (298 um), the gate feeds'
 stage count and the feed geometry for IR drop without fault; it ran no timing
 or drop analysis of its own.
+B1 to B5 come from a reading of revision B's plan and locked goals against
+the budgets, with the square's and the stepping's run records, and V1 to V6
+from an independent reading of the specification's recovery section against
+the margins (setup, hold, transition, the SRAM window, skew, IR drop, spares,
+SLVT and hold shares, utilization and the power estimate), with the trials
+then on record. That reading found the flops' clock pins unchanged by their
+sizing up to x3 (0.48 to 0.49 fF, x4 0.65 fF), and skew, SLVT, hold-cell and
+spare figures of the trials inside their limits.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +431,103 @@ or drop analysis of its own.
      - minor
      - The specification gives the placed figures.
      - ``make square-check-floorplan``; the specification's tables
+   * - B1
+     - Revision B: the plan took 3 mW from removing 14,941 placement buffers by
+       scaling their count, but they are small (663.9 um2). Scaled by area
+       they give about 1.7 mW, so the two named levers reach about 107.1 mW,
+       over a 106 mW draft goal.
+     - serious
+     - Goal 107 mW; a third lever is required from the start.
+     - Power by kind on each routed trial against the square's (run record
+       "Square derivative, revision B"): the placement and slew levers with
+       the upright row reached 107.40 mW, and the xp sizes open to layout
+       carried the goal (105.39 mW in final layout 2, 106.57 mW in final layout
+       3)
+   * - B2
+     - Hold cells have little to give, and the slew chains behind the port
+       registers are scan flops, which the repair's cell list excludes.
+     - major
+     - Hold counted at almost nothing; a larger flop replaces a chain only
+       where a step other than the repair sizes it.
+     - Cells by kind on each trial: flops sized before repair
+       (``square_b/drivers.tcl``) took 131 um2 off with the inverters; hold
+       cells 174.8 um2 in final layout 3, against 313.3
+   * - B3
+     - Power cannot be judged at placement, and the square's attempts 3 and
+       4 read 107.77 and 109.28 mW on one netlist with no recorded cause.
+     - major
+     - Power judged on routed layouts; the spread's cause found first.
+     - Attempt 3 laid out again read 107.77 mW once more; by kind the flipped
+       north row's longer read-data nets and their buffers cost 1.41 mW
+       (run record)
+   * - B4
+     - The stop rule named no stage: placement before the tree's repair read
+       -137.0 ps, and hold at FF fell 3.1 ps from global routing to
+       sign-off.
+     - major
+     - Sign-off: setup at SS +15 ps or more, hold at FF +5 ps or more; global
+       routing after the tree's repair: hold at FF +8 ps or more.
+     - Final layout 3: global route +22.1 ps setup, +10.0 ps hold at FF;
+       sign-off +37.4 ps setup at SS, +9.6 ps hold at FF in both modes
+   * - B5
+     - The 16,229 buffers of design repair alone were counted on the
+       stepping's placement, whose wires are 16% shorter.
+     - minor
+     - Repair alone run again on the square's own placement.
+     - ``make square-b-repair-alone``: 8,489 buffers of 799.6 um2; the
+       specification's table of buffers by cause
+   * - V1
+     - Revision B's independent read: the recovery step's 20 ps setup margin
+       is not passed on by the tool's power recovery, by its procedure, and
+       the hold repairs after it keep no setup margin of their own.
+     - major
+     - None in the released layout: its setup is judged where it counts, and
+       the step's gain lies in the trials' spread (V6).
+     - Global route and sign-off setup (+22.1 and +37.4 ps in final layout
+       3); the tool's
+       handling of the margin was not confirmed by a run of its own
+   * - V2
+     - The +8 ps hold bar at global routing was set from the square's func
+       figure there against its shift figure at sign-off, and the route gate
+       times func alone, so shift hold is not seen before sign-off.
+     - major
+     - None in the flow; sign-off judges both modes at FF.
+     - Sign-off hold at FF in both modes (+9.6 ps in final layout 3); shift
+       hold at global
+       routing was not read
+   * - V3
+     - With the north row upright the SRAM window rests on the late-macro
+       step, which missed by 19.9 ps at sign-off in the square's attempt 3.
+     - major
+     - The window is checked on the extracted layout. The first final
+       layout, upright, missed it by 45.5 ps (the first coefficient store's
+       pin at 401.4 ps against a top of 355.9 ps, where the flow's estimate
+       had not flagged it), so the revision keeps the square's flipped row; a
+       stronger stage up the channel stays untried.
+     - ``make square-b-clocks`` on sign-off's parasitics of the released
+       layout 3 (north row flipped): SRAM pins 312.5 to 333.6 ps against
+       registers 294.6 to 322.2 ps; upright, it missed by 45.5 ps (final
+       layout 2) and, with a 20 ps guard on the late-macro step, by 26.2 ps
+       (final layout 4)
+   * - V4
+     - The area scaling of power (2.5 mW per 1,000 um2) is no bound: the
+       square's own buffers draw 3.7 to 4.0, and trial 1 saved 1.2.
+     - major
+     - The specification quotes the routed trials' savings.
+     - Specification, Square derivative, revision B, Levers
+   * - V5
+     - Without the xp sizes the levers miss 107 mW (trial 10, 107.40 mW), and
+       the levers do not add (the upright row saved 1.51 mW in the square,
+       0.87 mW in trial 10).
+     - major
+     - The xp sizes are named as the lever that carries the goal, with
+       congestion, transition and hold cells checked.
+     - Global routing without overflow, sign-off's electrical check, the
+       cell report (hold cells 1.50% of cell area in final layout 3)
+   * - V6
+     - Power recovery after the tree shows no gain above the trials' spread
+       (-0.33 and +0.18 mW) and brings V1's exposure.
+     - minor
+     - Kept in the released layout, which was signed off with it; listed as
+       a weak point.
+     - Trials 3 and 8 against 1 and 6 (run record)

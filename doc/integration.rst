@@ -15,7 +15,8 @@ clock, laid out anew with the macros' clocks gated, in the same outline and
 pins. Its metal revision ``lp_metal`` changes two register rules in metal
 alone, on the stepping's base layers. The square derivative ``square`` is the
 metal revision's function in a square outline of its own, 201.96 um a side,
-with every pin on the west edge.
+with every pin on the west edge. Its revision B ``square_b`` is the same
+netlist laid out again in the same outline and pins, with less area and power.
 
 Telling the revisions apart
 ---------------------------
@@ -236,6 +237,34 @@ feed points for a new drop analysis.
 
 Clock. ``clk`` enters at the middle of the west edge, and the tree's
 insertion and skew are the derivative's own (table under Clocks and resets).
+
+Square derivative, revision B
+-----------------------------
+
+Revision B ``square_b`` drops into the square derivative's slot unchanged.
+It is the square's synthesized netlist laid out again, so software sees the
+square derivative: ``ID`` reads 0x46444533, and registers, protocols, cycle
+behavior, latency and throughput are the same. The outline, the 339 signal
+pins and their shapes, and the ``VDD`` and ``VSS`` straps are the square's
+(sign-off's ``frozen`` check, and the hand-off check that its abstract
+matches the square's in outline and pins), and so are the M9 feed points
+above. What differs is inside the block:
+
+- timing views: the revision has its own placement, tree, netlist, SPEF and
+  timing models (``make handoff REVISION=square_b``), and a chip must take
+  them in place of the square's;
+- power: the workload read 106.57 mW in the last signed-off layout (final layout
+  3 of the run record) against the square's 109.28 mW, so a chip's power and
+  drop budgets may keep the square's figures;
+- clock: the insertion and skew are the revision's own (table under Clocks and
+  resets);
+- spare cells: the same 56 groups at the same grid points, with their own
+  placement.
+
+The figures are those of final layout 3, with the north row flipped as in
+the square, whose settings are committed. Revision B is not yet released: it
+misses its area goal by 61.1 um2, and its views (``make handoff
+REVISION=square_b``) were not yet built or checked.
 
 Speed grade
 -----------
@@ -599,9 +628,24 @@ the pin.
      - not read
      - not read
      - not read
+   * - ``clk``, square derivative, revision B
+     - 888.8 ps
+     - 295 to 322 ps
+     - 172 to 196 ps
+     - not read
+     - not read
+     - not read
+   * - ``pclk``, square derivative, revision B
+     - 5 ns
+     - 128 to 131 ps
+     - 78 to 84 ps
+     - not read
+     - not read
+     - not read
 
 The stepping's and the derivative's insertion figures are the clock report's
-register latencies (``make lp-clocks`` and ``make square-clocks``, on the
+register latencies (``make lp-clocks``, ``make square-clocks`` and ``make
+square-b-clocks``, on the
 sign-off parasitics of each); their mean arrival, pin transition and pin
 capacitance were not read from their sign-off runs, and their timing models
 carry their own insertion.

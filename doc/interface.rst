@@ -341,7 +341,9 @@ and a write to a read-only register is answered with an error
 square derivative is the metal revision's function in a square layout with
 its pins on the west edge: its registers, ports, cycle behavior and timing at
 the ports are the metal revision's, and software cannot tell the two apart
-(specification, Square derivative).
+(specification, Square derivative). Its revision B is the same netlist laid
+out again in the same outline and pins, and software cannot tell it from the
+square derivative (specification, Square derivative, revision B).
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +355,13 @@ the ports are the metal revision's, and software cannot tell the two apart
      - low-power stepping
      - metal revision
      - square derivative
+     - square derivative, revision B
    * - ``ID``
      - 0x46444531
      - 0x46444532
      - 0x46444532
      - 0x46444532
+     - 0x46444533
      - 0x46444533
      - 0x46444533
    * - ``ERROR_P0S``, ``ERROR_P0W``, ``ERROR_C1``, ``ERROR_C2``
@@ -367,6 +371,7 @@ the ports are the metal revision's, and software cannot tell the two apart
      - as production
      - as production
      - as production
+     - as square derivative
    * - ``apb_slverr`` on a write to ``ID`` or to 0x008 to 0x02C
      - low: the write is ignored
      - as base
@@ -374,8 +379,9 @@ the ports are the metal revision's, and software cannot tell the two apart
      - as base
      - high with ``apb_ready``: the write is ignored
      - as metal revision
+     - as square derivative
 
-In the metal revision and the square derivative ``apb_slverr`` is high with ``apb_ready`` for:
+In the metal revision, the square derivative and its revision B ``apb_slverr`` is high with ``apb_ready`` for:
 
 - a read or a write of an address of 0x030 or above, as in every revision;
 - a write to ``ID`` (0x000) or to any word from 0x008 to 0x02C, whatever its

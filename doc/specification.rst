@@ -1135,6 +1135,223 @@ find no free point within half a step along their row are left out, so 56
 groups stand (672 spare cells and 56 tie cells, about 1.1% of the
 synthesized cells), 16 of them in the north row's channels and west space.
 
+Square derivative, revision B
+-----------------------------
+
+Revision B (``fde_square_b``) lays the square derivative out again to win
+back the area and power that its first layout spent on buffers. The RTL,
+bench, register map, ``ID`` (0x46444533) and synthesized netlist are the
+square's, and so are the outline, pins and macro places, which sign-off's
+``frozen`` check holds against the square's placed layout. The limits are the
+square's, with two goals of its own: at most 107 mW on the workload and at
+most 11,600 um2 of placed standard cells, spares included (first layout
+109.28 mW and 12,340 um2). ``make square-b-place`` and ``make
+square-b-final`` build it under ``build/square_b`` from ``square_b/config.mk``
+and the hooks in ``square_b/``.
+
+The plan below rests on the square's own reports. The trial placements,
+global routes and routed trials that decided between the levers are in the
+run record "Square derivative, revision B", with the result.
+
+Where the first layout's area and power went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells by kind come from the square's final DEF, the power by kind from its
+sign-off power report (``make square-power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - um2
+     - mW
+   * - synthesized cells (flops 17.69 mW of these)
+     - 57,111
+     - 9,165.5
+     - 26.55
+   * - buffers of timing-driven global placement
+     - 31,170
+     - 2,047.7
+     - 7.49
+   * - slew repair buffers
+     - 2,405
+     - 363.5
+     - 1.45
+   * - repair after the tree
+     - 1,772
+     - 182.0
+     - 0.37
+   * - hold cells
+     - 3,753
+     - 313.3
+     - 0.99
+   * - tree, gates, spares, ties, ports
+     - 2,186
+     - 267.6
+     - 6.36
+
+The other 66.06 mW are the macros' pins and fixed figures, which no lever
+here touches. The placement and slew buffers are a third of the layout's
+cells and 8.94 mW, more than the whole clock tree.
+
+Buffers by cause
+~~~~~~~~~~~~~~~~
+
+``scripts/buffer_causes.py`` follows each inserted buffer back to the first
+driver that synthesis made and groups the buffers by that net. On the
+square's final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the net's driver
+     - nets
+     - buffers
+     - um2
+   * - scan flop, SDFHx1
+     - 5,227
+     - 8,823
+     - 690.4
+   * - full adder, FAx1
+     - 6,661
+     - 12,133
+     - 563.0
+   * - input port (the scan enable, 2,138 of them)
+     - 35
+     - 2,247
+     - 284.3
+   * - inverter, INVx1 and INVx2
+     - 3,251
+     - 5,671
+     - 424.7
+   * - all other drivers
+     - 2,020
+     - 4,756
+     - 454.5
+
+By extent, 12,355 of the nets span less than 10 um and carry 19,732 buffers
+(975.9 um2), and 14,370 nets with one to five sinks carry 25,085 (1,607 um2).
+Nearly all serve data pins (28,996 buffers); the scan enable takes 2,138, the
+macro inputs 1,206 and the scan data pins 1,091. No one unit stands out: the
+forward transform's nets carry 5,556 and the coefficient store's 3,334, and
+over half sit on nets whose ends synthesis named after no unit.
+
+Design repair alone, run on the square's own global placement with its
+placement buffers taken out and the flow's margins (``scripts/repair_alone.tcl``,
+``make square-b-repair-alone``), inserts 8,489 buffers of 799.6 um2 against
+the 33,575 of 2,416.9 um2 that the layout kept. Most of the placement's
+buffers therefore answer intermediate placements and are never taken out:
+the first trial repair of global placement, at an overflow of 0.3, reports
+
+.. code-block:: text
+
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 1998.976 um^2 (+21.38%)
+
+and its buffers stay. The short nets behind flops, adders and inverters are
+the other cause. The scan flops are on the repair's list of cells it must not
+use, so a flop whose x1 output misses the 60 ps repair target (75 ps less
+20%) gets a buffer where one size up would have served, for a fifth of a
+buffer's area (SDFHx2 is 0.0146 um2 larger than SDFHx1; BUFx2 is 0.0729 um2).
+The full adder has no larger size.
+
+Hold cells leave little (3,753 cells, 313.3 um2, 0.99 mW, hold at FF +7.0 ps
+at sign-off), and the tree's 791 cells carry 6.28 mW, mostly the flops' clock
+pins, whose internal power does not change with the clock's edge rate in the
+library (0.51 to 0.50 fJ from 5 to 80 ps).
+
+The spread between the square's attempts 3 and 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 3 (north row upright) read 107.77 mW and attempt 4 (north row
+flipped, released) 109.28 mW on the same netlist. Attempt 3 was laid out again
+from its settings and read 107.77 mW once more, so the figure repeats. By
+kind the flipped row costs 0.65 mW of placement buffers, 0.50 mW of slew
+buffers and 0.26 mW of switching on the macros' own output nets, and by unit
+1.19 mW of the logic that synthesis named after no unit. In the flipped row
+the coefficient stores' read data pins stand at the far end of their channel,
+about 84 um from the logic, so their nets and the buffers on them are longer.
+The spread is the floorplan's, not noise of the flow; trial layouts with one
+floorplan and settings that barely change the cells moved by 0.1 to 0.3 mW.
+
+Levers
+~~~~~~
+
+Each lever answers a line of the reports above. A saving scaled by area does
+not rank them: 1.88 mW for 744 um2 of buffers from production to the
+stepping is 2.5 mW per 1,000 um2, the square's own placement buffers draw
+3.7 and its slew buffers 4.0, and the first routed trial saved 1.2. The
+savings below are therefore the routed trials' (run record), against the
+trial before each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - report that calls for it
+     - measured on routed trials
+   * - global placement keeps none of its trial buffers
+       (``GPL_KEEP_OVERFLOW = 0``); design repair buffers the final placement
+     - GPL-0107 at overflow 0.3; repair alone needs 799.6 um2 of 2,416.9
+     - 553 um2 and 0.68 mW: the new placement needs 17,093 repair buffers,
+       twice what the square's placement needs
+   * - drivers sized before repair: an SDFHx1 (up to x3) or INVx1/x2 whose
+       output misses the slew target takes the smallest larger size that
+       meets it (``square_b/drivers.tcl``)
+     - 8,823 buffers behind SDFHx1 and 5,671 behind inverters
+     - 131 um2 and 0.51 mW (0.058 um2 for each flop buffer replaced)
+   * - north row upright (tried, not kept)
+     - attempts 3 and 4 above
+     - 0.87 mW, and 81 um2 more in trial 10; flipped with the xp sizes, the
+       tree step's setup repair adds 896 um2. Upright, the window was missed
+       by 45.5 and 26.2 ps (final layouts 2 and 4), so the row stays flipped
+   * - repair and power recovery may size down to the smallest gates (xp
+       sizes); the netlist stays the square's
+     - the platform's list leaves synthesis and repair only x1 and larger
+       gates, 9,165.5 um2 of synthesized cells
+     - 420 um2 and 1.89 mW; it carries the power goal, which the other
+       levers miss by 0.40 mW
+   * - power recovery after the tree's repair, 20 ps of setup slack kept
+     - setup +25.8 ps at sign-off
+     - 14 to 23 um2; power within the trials' spread (-0.33 and +0.18 mW)
+
+The platform bars the xp sizes to ease congestion. They are open to layout
+alone, so the square's netlist keeps the outline's 54.1% floorplan
+utilization; open to synthesis too, they shrank the netlist by 876 um2 and
+left the frozen outline 51.9% full. Global routing judges their congestion
+at every pass, sign-off their transitions, and the cell report the hold
+cells that the HB delay cells now make.
+
+Margins
+~~~~~~~
+
+Recovery stops where a further step would break one of these:
+
+- at sign-off, setup at SS of at least +15 ps and hold at FF of at least
+  +5 ps in both modes;
+- at global routing, after the repair that follows the tree, hold at FF of at
+  least +8 ps, since the square's sign-off read 3.1 ps below its global
+  routing;
+- the SRAM clock pins within 0 to 40 ps after the registers, and register
+  skew no worse than the square's 29.2 ps (aim 25 ps);
+- the square's 56 spare groups (about 1% of the cells), 16 chains, SLVT at
+  most 35% of cells and hold cells at most 10% of cell area;
+- the square's floorplan utilization, since the netlist is unchanged.
+
+Result
+~~~~~~
+
+Final layout 2 (north row upright) met both goals, 105.39 mW and
+11,401 um2, and passed sign-off, but the first coefficient store's clock pin
+came out 45.5 ps past the SRAM window. Final layout 3 (flipped, as the
+square) met the window and the power goal (106.57 mW) but not the area goal
+(11,661.1 um2), since the tree step's setup repair inserted 896 um2 of
+buffers for the far read data. Final layout 4, upright with the late-macro step
+also trying every macro within 20 ps of the window's top, still missed the
+window by 26.2 ps. The committed settings are final layout 3's, and the
+area goal stands in ``signoff/pending`` with its figure; revision B is not
+yet released (run record "Square derivative, revision B").
+
 Verification
 ------------
 

@@ -385,5 +385,7 @@ Not checked
 - The port slack table above rests on one query of the sign-off
   parasitics at SS; sign-off's slack check judges every port in both modes
   and corners.
-- Attempt 3's power by kind, and the cause of its 1.51 mW lower figure.
+- Attempt 3's power by kind, and the cause of its 1.51 mW lower figure, were
+  not read here. Attempt 3 was later laid out again and split by kind in the
+  record "Square derivative, revision B: layout attempts".
 - The trial late-branch sizing was judged on the flow's estimate alone.

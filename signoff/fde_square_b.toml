@@ -144,10 +144,12 @@ what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]", "apb_prot", "apb_strb[1]", "apb_strb[2]", "apb_strb[3]", "apb_wdata[1]", "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "APB4 inputs that this slave ignores by its register map: word addresses, no protection checks, and CONTROL has one writable bit in byte 0"
 
-# The sequencer's two-entry job queue holds a 2-bit buffer index per entry. Synthesis names the
-# bits go_buffer[0][1] and go_buffer[1][1] where the reference reads go_buffer[1] and
-# go_buffer[3], so the rtl check finds no partner for them; the equivalence proof of the placed
-# netlist against the RTL pairs them, and what they feed rests on the random runs.
+# The sequencer's two-entry job queue holds a 2-bit buffer index and a 2-bit job kind per entry.
+# Synthesis names their bits go_buffer[0][1], go_buffer[1][1], go_kind[0][1] and go_kind[1][1]
+# where the reference reads go_buffer[1], go_buffer[3], go_kind[1] and go_kind[3], so the rtl
+# check may find no partner for them, and the layout's repair decides whether it does. equiv
+# proves the layout equal to the square's synthesized netlist, eqcheck proves that netlist's
+# placement equal to the RTL, and what the bits feed rests on the random runs.
 [[retimed]]
-registers = ["u_seq.go_buffer*"]
-reason = "synthesis names the bits of the job queue's buffer index differently from the reference; the equivalence proof pairs them"
+registers = ["u_seq.go_buffer*", "u_seq.go_kind*"]
+reason = "synthesis names the bits of the job queue's buffer index and job kind differently from the reference; the equivalence proofs pair them"

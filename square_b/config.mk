@@ -14,21 +14,23 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* SDF* ICG* DFFHQx4*
 # port register where placement put it.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_SL
 
-# MACROS
-# The north row stands upright. Flipped, it put the coefficient stores' read data at the far end
-# of their channel, which cost 1.5 mW in longer nets and their buffers; upright, the clock pins are
-# the ones at the far end, and the tree's late-macro step keeps them inside the SRAM window.
-export FDE_NORTH_ORIENTATIONS = R0 MY R0 MY R0 MY R0
-
 # PLACEMENT
 # Timing-driven placement weights the nets by slack but keeps none of the buffers of its own
 # trial repairs, which answer intermediate placements. Design repair then buffers the final
 # placement once, after the drivers that one size up serves are sized.
 export GPL_KEEP_OVERFLOW = 0
 export PRE_RESIZE_TCL = $(FDE_SQUARE_B)/pre_resize.tcl
+export FDE_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 
 # CLOCK TREE AND POWER RECOVERY
 # After the tree's repair, paths with more than 20 ps of setup slack give it up for smaller
 # cells and higher thresholds, and hold is repaired again in both modes.
 export POST_CTS_TCL = $(FDE_SQUARE_B)/cts_finish.tcl
 export FDE_RECOVERY_MARGIN = 20
+
+# ROUTING
+# With the smallest gates free, one gcell edge in the north-west corner, beside the first
+# spectrum buffer's west pins, was one track short (capacity 6, usage 7) with the stepping's 15%
+# of each layer's tracks kept back (congestion report of global route, final layout 3). 12% kept
+# back gives global routing that track.
+export FDE_ROUTE_ADJUSTMENT = 0.12

@@ -20,8 +20,10 @@ patch that make applies to a copy.
 | square derivative | `fde_square` | the metal revision's function in a square slot of 201.96 um a side with every pin on the west edge, laid out anew with its macros in two rows |
 
 Revision B of the square derivative (`fde_square_b`) is a re-layout of the
-square with the same outline, pins and function that recovers buffer area and
-power, and its figures are to come.
+square with the same netlist, outline and pins that recovers buffer area and
+power. It is not yet released: its last layout read 106.57 mW (goal 107) and
+11,661.1 um2 of placed cells (goal 11,600, listed in `signoff/pending`), with
+every other sign-off check and own check passing (runs/square_b_layout.rst).
 
 Square derivative (macros in a north and a south row, pins on the west edge):
 
@@ -84,6 +86,9 @@ Open at this release:
   open-gate equivalence proved through synthesized netlists (design review, L4)
 - metal revision with two tapped nets at 72.8 ps and 69.7 ps of 75 ps
   transition (design review, M1)
+- square derivative, revision B: not released; cell area 11,661.1 um2 against
+  the 11,600 um2 goal, 0.43 mW under the 107 mW goal, and its hand-off views
+  not yet built (runs/square_b_layout.rst)
 - square derivative at 29.2 ps of register skew against the aim of 25 ps,
   0.72 mW of power margin, unregistered handshake ports at +49.5 ps (design
   review, Q3), and -137.0 ps of placed timing before the tree step's repair
