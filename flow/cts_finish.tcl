@@ -370,9 +370,6 @@ foreach clock [get_clocks *] {
 # up a tall macro's channel can still put its pins past the window. Such a gate then takes its
 # clock from the feed's own input net, one stage earlier, if that brings the macro nearer the
 # window's middle; a feed left without loads goes.
-# A variant that names FDE_SRAM_GUARD (ps) also tries the macros that the estimate puts within
-# that much of the window's top, since the extracted wire up a channel can come out later.
-set late_guard [expr {[info exists ::env(FDE_SRAM_GUARD)] ? $::env(FDE_SRAM_GUARD) : 0.0}]
 set earlier 0
 if {[dict size $::fde_gate_feeds]} {
   foreach key [dict keys $macros] {
@@ -382,7 +379,7 @@ if {[dict size $::fde_gate_feeds]} {
     set clock [lindex [get_property [get_pins $inst_name/[lindex $pins 0]] clocks] 0]
     if {$clock eq "" || ![dict exists $window_top [get_name $clock]]} continue
     set latency [macro_latency $inst_name $pins]
-    if {$latency <= [dict get $window_top [get_name $clock]] - $late_guard} continue
+    if {$latency <= [dict get $window_top [get_name $clock]]} continue
     set gate [$block findInst [lindex [dict get $::fde_macro_gates $net_name] 0]]
     set gate_clock [$gate findITerm CLK]
     set feed_net [$gate_clock getNet]
