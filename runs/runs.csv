@@ -46,3 +46,8 @@ release 1.5 speed grade clean checkout,release_1_5.rst,GDS and whole sign-off: S
 release 1.5 low-power stepping clean checkout,release_1_5.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+31.3,0,+27.0,+9.0 (shift +7.7),0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)
 release 1.5 metal revision clean checkout,release_1_5.rst,metal ECO on the stepping's database and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+31.3,0,+27.0,+9.0 (shift +7.8),0,0,61.65,12291,3.27,12.16,42.4 (clock report),324.6 (clock report),1.07 (sign-off)
 release 1.5 square derivative clean checkout,release_1_5.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+25.8,0,+27.9,+9.6 (shift +7.0),0,0,61.71,12340,2.54,11.12,29.2 (clock report),300.2 (clock report),1.00 (sign-off)
+square b trial 1,square_b_layout.rst,global route and routed power,flow at global route; sign-off power,+23.6,0,,+10.0,0,,,11787,,,,,
+square b trial 13,square_b_layout.rst,global route and routed power,flow at global route; sign-off power,+18.6,0,,+10.2,0,,,11294,,,,,
+square b final layout 2,square_b_layout.rst,GDS and whole sign-off: SIGNOFF PASS; clock report missed the SRAM window by 45.5 ps,sign-off (production constraints),+27.5,0,,+9.7,0,0,59.34,11401,,,24.4 (clock report),315.9 (clock report),
+square b final layout 3,square_b_layout.rst,GDS and whole sign-off: SIGNOFF FAIL on goals (cell area 11661 against 11600),sign-off (production constraints),+37.4,0,+25.1,+9.6,0,0,,11661,1.50,13.54,27.6 (clock report),322.2 (clock report),1.00 (sign-off)
+square b final layout 4,square_b_layout.rst,GDS and partial sign-off; clock report missed the SRAM window by 26.2 ps,clock report on sign-off parasitics,,,,,0,,,,,,26.5 (clock report),316.6 (clock report),
