@@ -14,6 +14,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* SDF* ICG* DFFHQx4*
 # port register where placement put it.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_SL
 
+# MACROS
+# The north row stands upright. Flipped, it put the coefficient stores' read data at the far end
+# of their channel, where setup repair after the tree spent 896 um2 of buffers on them (final
+# layout 3); upright, the clock pins are the ones at the far end, and the tree's channel step
+# below carries their clock up the channel.
+export FDE_NORTH_ORIENTATIONS = R0 MY R0 MY R0 MY R0
+
 # PLACEMENT
 # Timing-driven placement weights the nets by slack but keeps none of the buffers of its own
 # trial repairs, which answer intermediate placements. Design repair then buffers the final
@@ -27,10 +34,13 @@ export FDE_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 # cells and higher thresholds, and hold is repaired again in both modes.
 export POST_CTS_TCL = $(FDE_SQUARE_B)/cts_finish.tcl
 export FDE_RECOVERY_MARGIN = 20
+# A gated macro whose clock repair had buffered for slew gets its own feed buffer of this master,
+# and its gate moves half way up the wire (cts_finish.tcl, channel clocks).
+export FDE_CHANNEL_FEED = BUFx12f_ASAP7_75t_L
 
 # ROUTING
 # With the smallest gates free, one gcell edge in the north-west corner, beside the first
 # spectrum buffer's west pins, was one track short (capacity 6, usage 7) with the stepping's 15%
 # of each layer's tracks kept back (congestion report of global route, final layout 3). 12% kept
-# back gives global routing that track.
+# back gives global routing that track; the upright row of final layout 5 keeps that setting.
 export FDE_ROUTE_ADJUSTMENT = 0.12
