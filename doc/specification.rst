@@ -1348,9 +1348,20 @@ square) met the window and the power goal (106.57 mW) but not the area goal
 (11,661.1 um2), since the tree step's setup repair inserted 896 um2 of
 buffers for the far read data. Final layout 4, upright with the late-macro step
 also trying every macro within 20 ps of the window's top, still missed the
-window by 26.2 ps. The committed settings are final layout 3's, and the
-area goal stands in ``signoff/pending`` with its figure; revision B is not
-yet released (run record "Square derivative, revision B").
+window by 26.2 ps.
+
+Final layout 2's clock path on its sign-off parasitics showed the cause:
+design repair had taken the clock gate's output net, which climbs the
+channel from the gate at its foot to the macro's clock buffer at its far
+end, for a signal net and buffered it with three small cells (91 ps), after
+the late-macro step had read its estimate. Final layout 5 keeps the north
+row upright and adds a channel step after the tree: such cells come out,
+the gate gets a clock buffer of its own and moves half way up the channel,
+and both nets become clock nets under dont_touch. It meets both goals,
+105.32 mW and 11,383.6 um2, with the SRAM clock pins at 294.0 to 323.8 ps
+against registers at 290.8 to 309.8 ps (skew 19.0 ps), setup +21.0 ps at SS
+and hold +9.5 ps at FF in both modes; its settings are the committed ones
+(run record "Square derivative, revision B").
 
 Verification
 ------------

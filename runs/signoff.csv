@@ -137,3 +137,26 @@ fde_square,setup_slack_ns,0.025795
 fde_square,synth_cells,59658
 fde_square,timed_endpoints,52032
 fde_square,wire_length_um,459384
+fde_square_b,bench_boundary_cost_cycles,2445
+fde_square_b,bench_boundary_cost_cycles_2618,2095
+fde_square_b,bench_boundary_cost_cycles_3000,1437
+fde_square_b,bench_boundary_cost_cycles_5000,0
+fde_square_b,bench_boundary_interval_cycles,4493
+fde_square_b,bench_cycles_per_pair,2048
+fde_square_b,bench_idle_hold_cycles,0
+fde_square_b,bench_last_beat_wait_cycles,0
+fde_square_b,bench_latency_cycles,4164
+fde_square_b,bench_periodic_hold_cycles,0
+fde_square_b,cell_area_um2,11383.6
+fde_square_b,core_area_um2,39704.5
+fde_square_b,die_area_um2,40787.8
+fde_square_b,excepted_endpoints,1308
+fde_square_b,exceptions,16
+fde_square_b,hold_slack_ns,0.009477
+fde_square_b,max_delays_ns,15.8888
+fde_square_b,period_ns,0.8888
+fde_square_b,power_mw,105.322
+fde_square_b,setup_slack_ns,0.020984
+fde_square_b,synth_cells,59658
+fde_square_b,timed_endpoints,52032
+fde_square_b,wire_length_um,387556

@@ -177,8 +177,9 @@ Final layout
 ------------
 
 The final layout takes trial 13's settings with the square's port buffer.
-It was built three times from the committed settings and signed off each
-time with ``make signoff-square-b``.
+Final layouts 1 to 3 and 5 were each built from the settings committed at
+the time and signed off with ``make signoff-square-b``; final layout 4 was
+judged by the clock report alone.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +256,72 @@ read 294.0 to 382.8 ps against registers at 290.1 to 316.6 ps, 26.2 ps
 outside the window. Its sign-off was stopped after that reading, and the
 guard was taken out of the flow again.
 
-The committed settings are final layout 3's. It keeps every margin and the
-power goal and misses the area goal by 61.1 um2, which stands in
-``signoff/pending`` with that figure. Three final layouts met the two goals
-and the SRAM window in turn but never all three together: upright, the
-coefficient stores' clock pins come out late on extracted wires (45.5 and
-26.2 ps); flipped, their read data need 896 um2 of setup buffers. The
-untried remedy is the one the square's record named, a stronger clock stage
-up the coefficient channel with the row upright.
+Final layout 5
+--------------
+
+The clock path of final layout 2, read on its sign-off parasitics at SS
+(``report_checks -from`` the first coefficient store's clock pin with the
+clock path expanded), showed where the 45.5 ps came from. The gate stood
+beside the branch buffer at the foot of the channel, and design repair had
+taken its output net, a signal net to the repair, for a long slew-limited
+wire and buffered it with three small cells up the channel:
+
+.. code-block:: text
+
+   u_coef_store.u_bank0.u_clock_gate.u_icg/GCLK (ICGx8DC)   254.2
+   load_slew144689/Y (BUFx6f_ASAP7_75t_R)                   300.1
+   load_slew144688/Y (BUFx2_ASAP7_75t_R)                    333.0
+   load_slew144473/Y (BUFx3_ASAP7_75t_R)                    356.5
+   clkbuf_sram_0/Y (BUFx8_ASAP7_75t_L)                      399.4
+   u_coef_store.u_bank0.g_wide.u_macro/clk                  401.4
+
+The second coefficient store had one such cell (BUFx4f, 41 ps). The
+late-macro step reads the estimate before design repair, so it never saw
+these cells. Final layout 5 stands the north row upright and adds a channel
+step to revision B's tree hook (``square_b/cts_finish.tcl``): where repair
+has put cells between a gated macro's clock gate and the macro's own clock
+buffers, the cells come out, the gate gets a BUFx12f of its own on its clock
+input, and the gate moves half way along the wire from that buffer to the
+macro's buffer. Both nets become clock nets under dont_touch, and setup and
+hold are repaired once more. It moved the two coefficient stores' gates
+into their channels, to (118.3, 148.6) and (137.9, 136.5) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final layout 3 (flipped)
+     - final layout 5 (upright, channel step)
+   * - global route: setup SS, hold FF (ps)
+     - +22.1, +10.0
+     - +11.0, +10.0
+   * - sign-off setup at SS (ps)
+     - +37.4
+     - +21.0
+   * - sign-off hold at FF, func and shift (ps)
+     - +9.6, +9.6
+     - +9.5, +9.5
+   * - SRAM clock pins at SS (ps)
+     - 312.5 to 333.6
+     - 294.0 to 323.8
+   * - registers at SS (ps)
+     - 294.6 to 322.2
+     - 290.8 to 309.8
+   * - register skew at SS (ps)
+     - 27.6
+     - 19.0
+   * - cell area (um2)
+     - 11,661.1
+     - 11,383.6
+   * - power on the workload (mW)
+     - 106.57
+     - 105.32
+
+Both goals, the SRAM window and every margin now hold together. The
+committed settings are final layout 5's. Before it, three final layouts had
+met the goals and the window in turn but never all together: upright, the
+coefficient stores' clock pins came out late on extracted wires (45.5 and
+26.2 ps); flipped, their read data needed 896 um2 of setup buffers.
 
 Not checked
 -----------
