@@ -442,7 +442,7 @@ spare figures of the trials inside their limits.
        "Square derivative, revision B"): the placement and slew levers with
        the upright row reached 107.40 mW, and the xp sizes open to layout
        carried the goal (105.39 mW in final layout 2, 106.57 mW in final layout
-       3)
+       3, 105.32 mW in final layout 5, the committed one)
    * - B2
      - Hold cells have little to give, and the slew chains behind the port
        registers are scan flops, which the repair's cell list excludes.
@@ -451,7 +451,8 @@ spare figures of the trials inside their limits.
        where a step other than the repair sizes it.
      - Cells by kind on each trial: flops sized before repair
        (``square_b/drivers.tcl``) took 131 um2 off with the inverters; hold
-       cells 174.8 um2 in final layout 3, against 313.3
+       cells 174.8 um2 in final layout 3 and 268.7 um2 in final layout 5,
+       against 313.3
    * - B3
      - Power cannot be judged at placement, and the square's attempts 3 and
        4 read 107.77 and 109.28 mW on one netlist with no recorded cause.
@@ -467,8 +468,9 @@ spare figures of the trials inside their limits.
      - major
      - Sign-off: setup at SS +15 ps or more, hold at FF +5 ps or more; global
        routing after the tree's repair: hold at FF +8 ps or more.
-     - Final layout 3: global route +22.1 ps setup, +10.0 ps hold at FF;
-       sign-off +37.4 ps setup at SS, +9.6 ps hold at FF in both modes
+     - Final layout 5: global route +11.0 ps setup, +10.0 ps hold at FF;
+       sign-off +21.0 ps setup at SS, +9.5 ps hold at FF in both modes
+       (final layout 3: +22.1 and +10.0 ps; +37.4 and +9.6 ps)
    * - B5
      - The 16,229 buffers of design repair alone were counted on the
        stepping's placement, whose wires are 16% shorter.
@@ -481,20 +483,19 @@ spare figures of the trials inside their limits.
        is not passed on by the tool's power recovery, by its procedure, and
        the hold repairs after it keep no setup margin of their own.
      - major
-     - None in the released layout: its setup is judged where it counts, and
+     - None in the committed layout: its setup is judged where it counts, and
        the step's gain lies in the trials' spread (V6).
-     - Global route and sign-off setup (+22.1 and +37.4 ps in final layout
-       3); the tool's
-       handling of the margin was not confirmed by a run of its own
+     - Global route and sign-off setup (+11.0 and +21.0 ps in final layout
+       5); the tool's handling of the margin was not confirmed by a run of
+       its own
    * - V2
      - The +8 ps hold bar at global routing was set from the square's func
        figure there against its shift figure at sign-off, and the route gate
        times func alone, so shift hold is not seen before sign-off.
      - major
      - None in the flow; sign-off judges both modes at FF.
-     - Sign-off hold at FF in both modes (+9.6 ps in final layout 3); shift
-       hold at global
-       routing was not read
+     - Sign-off hold at FF in both modes (+9.5 ps in final layout 5); shift
+       hold at global routing was not read
    * - V3
      - With the north row upright the SRAM window rests on the late-macro
        step, which missed by 19.9 ps at sign-off in the square's attempt 3.
@@ -502,13 +503,15 @@ spare figures of the trials inside their limits.
      - The window is checked on the extracted layout. The first final
        layout, upright, missed it by 45.5 ps (the first coefficient store's
        pin at 401.4 ps against a top of 355.9 ps, where the flow's estimate
-       had not flagged it), so the revision keeps the square's flipped row; a
-       stronger stage up the channel stays untried.
-     - ``make square-b-clocks`` on sign-off's parasitics of the released
-       layout 3 (north row flipped): SRAM pins 312.5 to 333.6 ps against
-       registers 294.6 to 322.2 ps; upright, it missed by 45.5 ps (final
-       layout 2) and, with a 20 ps guard on the late-macro step, by 26.2 ps
-       (final layout 4)
+       had not flagged it). Its clock path showed three slew buffers of
+       design repair on the gate's output net (91 ps); the channel step after
+       the tree (``square_b/cts_finish.tcl``) takes such cells out, gives the
+       gate a clock buffer of its own and moves it half way up the channel.
+     - ``make square-b-clocks`` on sign-off's parasitics of final layout 5
+       (north row upright, channel step): SRAM pins 294.0 to 323.8 ps
+       against registers 290.8 to 309.8 ps; without the step it missed by
+       45.5 ps (final layout 2) and, with a 20 ps guard on the late-macro
+       step, by 26.2 ps (final layout 4)
    * - V4
      - The area scaling of power (2.5 mW per 1,000 um2) is no bound: the
        square's own buffers draw 3.7 to 4.0, and trial 1 saved 1.2.
@@ -523,11 +526,11 @@ spare figures of the trials inside their limits.
      - The xp sizes are named as the lever that carries the goal, with
        congestion, transition and hold cells checked.
      - Global routing without overflow, sign-off's electrical check, the
-       cell report (hold cells 1.50% of cell area in final layout 3)
+       cell report (hold cells 2.36% of cell area in final layout 5)
    * - V6
      - Power recovery after the tree shows no gain above the trials' spread
        (-0.33 and +0.18 mW) and brings V1's exposure.
      - minor
-     - Kept in the released layout, which was signed off with it; listed as
+     - Kept in the committed layout, which was signed off with it; listed as
        a weak point.
      - Trials 3 and 8 against 1 and 6 (run record)

@@ -253,18 +253,19 @@ above. What differs is inside the block:
 - timing views: the revision has its own placement, tree, netlist, SPEF and
   timing models (``make handoff REVISION=square_b``), and a chip must take
   them in place of the square's;
-- power: the workload read 106.57 mW in the last signed-off layout (final layout
-  3 of the run record) against the square's 109.28 mW, so a chip's power and
-  drop budgets may keep the square's figures;
+- power: the workload read 105.32 mW (final layout 5 of the run record)
+  against the square's 109.28 mW, so a chip's power and drop budgets may keep
+  the square's figures;
 - clock: the insertion and skew are the revision's own (table under Clocks and
   resets);
 - spare cells: the same 56 groups at the same grid points, with their own
   placement.
 
-The figures are those of final layout 3, with the north row flipped as in
-the square, whose settings are committed. Revision B is not yet released: it
-misses its area goal by 61.1 um2, and its views (``make handoff
-REVISION=square_b``) were not yet built or checked.
+The figures are those of final layout 5, whose settings are committed. Its
+north row stands upright, unlike the square's: the macros keep the square's
+places, and their pins face the same channels, but each north macro is the
+mirror image of the square's about its horizontal axis. The abstract's
+outline and pins are the square's all the same.
 
 Speed grade
 -----------
@@ -630,15 +631,15 @@ the pin.
      - not read
    * - ``clk``, square derivative, revision B
      - 888.8 ps
-     - 295 to 322 ps
-     - 172 to 196 ps
+     - 291 to 310 ps
+     - 167 to 189 ps
      - not read
      - not read
      - not read
    * - ``pclk``, square derivative, revision B
      - 5 ns
-     - 128 to 131 ps
-     - 78 to 84 ps
+     - 108 to 110 ps
+     - 65 to 66 ps
      - not read
      - not read
      - not read

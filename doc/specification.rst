@@ -1300,11 +1300,13 @@ trial before each.
        meets it (``square_b/drivers.tcl``)
      - 8,823 buffers behind SDFHx1 and 5,671 behind inverters
      - 131 um2 and 0.51 mW (0.058 um2 for each flop buffer replaced)
-   * - north row upright (tried, not kept)
+   * - north row upright, with the channel step after the tree
      - attempts 3 and 4 above
      - 0.87 mW, and 81 um2 more in trial 10; flipped with the xp sizes, the
        tree step's setup repair adds 896 um2. Upright, the window was missed
-       by 45.5 and 26.2 ps (final layouts 2 and 4), so the row stays flipped
+       by 45.5 and 26.2 ps (final layouts 2 and 4) until the channel step took
+       design repair's slew buffers off the coefficient stores' gated clocks
+       (final layout 5: 277.5 um2 and 1.25 mW against final layout 3)
    * - repair and power recovery may size down to the smallest gates (xp
        sizes); the netlist stays the square's
      - the platform's list leaves synthesis and repair only x1 and larger

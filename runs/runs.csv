@@ -51,3 +51,4 @@ square b trial 13,square_b_layout.rst,global route and routed power,flow at glob
 square b final layout 2,square_b_layout.rst,GDS and whole sign-off: SIGNOFF PASS; clock report missed the SRAM window by 45.5 ps,sign-off (production constraints),+27.5,0,,+9.7,0,0,59.34,11401,,,24.4 (clock report),315.9 (clock report),
 square b final layout 3,square_b_layout.rst,GDS and whole sign-off: SIGNOFF FAIL on goals (cell area 11661 against 11600),sign-off (production constraints),+37.4,0,+25.1,+9.6,0,0,,11661,1.50,13.54,27.6 (clock report),322.2 (clock report),1.00 (sign-off)
 square b final layout 4,square_b_layout.rst,GDS and partial sign-off; clock report missed the SRAM window by 26.2 ps,clock report on sign-off parasitics,,,,,0,,,,,,26.5 (clock report),316.6 (clock report),
+square b final layout 5,square_b_layout.rst,GDS and whole sign-off: 28 checks pass; goals failed only on its pending row, then removed,sign-off (production constraints),+21.0,0,+23.1,+9.5,0,0,59.30,11384,2.36,15.20,19.0 (clock report),309.8 (clock report),1.00 (sign-off)

@@ -317,6 +317,63 @@ into their channels, to (118.3, 148.6) and (137.9, 136.5) um.
      - 106.57
      - 105.32
 
+By kind, against the square and final layout 3 (cells from each layout's
+DEF, power from each sign-off power folder's instances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (um2, mW)
+     - square
+     - final layout 3
+     - final layout 5
+     - cause of the difference
+   * - synthesized cells
+     - 9,165.5
+     - 9,081.8
+     - 9,144.9
+     - the same netlist; scan flops and inverters sized before repair, and
+       recovery sizing down to the xp cells
+   * - buffers named ``rebuffer``
+     - 2,047.7, 7.49
+     - 896.0, 3.13
+     - none
+     - placement keeps none of its trial buffers; upright, the tree step's
+       setup repair needs none for the coefficient stores' read data
+   * - slew repair buffers
+     - 363.5, 1.45
+     - 1,076.7, 4.56
+     - 1,540.7, 5.75
+     - design repair buffers the final placement once, in place of the
+       placement buffers
+   * - cells of repair after the tree (``remap``)
+     - 182.0, 0.37
+     - 172.6, 0.25
+     - 161.1, 0.25
+     - 
+   * - hold cells
+     - 313.3, 0.99
+     - 174.8, 0.29
+     - 268.7, 0.40
+     - the HB delay cells free to hold repair in both revision B layouts;
+       the 93.9 um2 between layouts 3 and 5 was not traced
+   * - clock tree (mW)
+     - 6.28
+     - 6.07
+     - 5.95
+     - 
+   * - combinational (mW)
+     - 19.18
+     - 16.55
+     - 15.22
+     - holds the buffer rows above: no ``rebuffer`` cells, more slew
+       buffers
+   * - placed cells, power
+     - 12,339.8, 109.28
+     - 11,661.1, 106.57
+     - 11,383.6, 105.32
+     - 
+
 Both goals, the SRAM window and every margin now hold together. The
 committed settings are final layout 5's. Before it, three final layouts had
 met the goals and the window in turn but never all together: upright, the

@@ -7,7 +7,7 @@ interference cancellation, stronger stream first. Each step remodulates one
 stream's QPSK or 16-QAM decisions, cancels them from the other stream's
 spectrum and slices it again. The block is flat, in the ASAP7 PDK, at
 1.125 GHz, with about 60,000 synthesized cells and 13 SRAM macros. We keep
-six levels from one frozen RTL, and every RTL change of a later level is a
+seven levels from one frozen RTL, and every RTL change of a later level is a
 patch that make applies to a copy.
 
 | level | sign-off name | what it is |
@@ -18,12 +18,7 @@ patch that make applies to a copy.
 | low-power stepping | `fde_lp` | the production function at the production clock in a layout of its own, in the same outline and pins, with each macro port's clock gated by its enable (107.2 mW on the workload against 130.8 mW) |
 | its metal revision | `fde_lp_metal` | the stepping changed in metal alone with 12 of its spare cells and wires on M4 and below, so that a write to a read-only register is answered with `apb_slverr` (`ID` reads 0x46444533) |
 | square derivative | `fde_square` | the metal revision's function in a square slot of 201.96 um a side with every pin on the west edge, laid out anew with its macros in two rows |
-
-Revision B of the square derivative (`fde_square_b`) is a re-layout of the
-square with the same netlist, outline and pins that recovers buffer area and
-power. It is not yet released: its last layout read 106.57 mW (goal 107) and
-11,661.1 um2 of placed cells (goal 11,600, listed in `signoff/pending`), with
-every other sign-off check and own check passing (runs/square_b_layout.rst).
+| its revision B | `fde_square_b` | the square's netlist, outline and pins laid out again to win back the area and power of its buffers (105.3 mW against 109.3 mW, 11,384 um2 of cells against 12,340) |
 
 Square derivative (macros in a north and a south row, pins on the west edge):
 
@@ -34,31 +29,31 @@ Square derivative (macros in a north and a south row, pins on the west edge):
 SRAM timing and power rest on the kit's typical-only fakeram views, so those
 figures are estimates.
 
-| target | limit | base | production | speed grade | low-power stepping | metal revision | square derivative | run |
-|---|---|---|---|---|---|---|---|---|
-| throughput | 2,048 cycles a pair | 2,048 | same RTL | 2,048, bench at 0.8 ns | 2,048, production bench | 2,048, metal bench | 2,048, metal bench | bench `workload` |
-| latency, last bin offered to last soft symbol | 4,600 cycles | 4,444 worst, 4,164 at full load | same RTL | 4,444 worst, 4,164 at full load, bench at 0.8 ns | 4,164 at full load, production bench | 4,164 at full load, metal bench | 4,164 at full load, metal bench | bench, all runs; model search 4,460 |
-| soft symbols against the model | bit-exact | 12 of 12 runs on RTL and netlists | 12 of 12 runs of the patched bench on the patched RTL and netlists | 12 of 12 runs of the patched bench at 0.8 ns on the patched RTL and netlists | 12 of 12 runs of the production bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | bench, gatesim |
-| registers of the revision | interface note, Revisions | `ID` 0x46444531, energies kept across `CLEAR` | `ID` 0x46444532, energies zeroed by `CLEAR`, the clear winning a meet at one edge | as production | as production | `ID` 0x46444533, `apb_slverr` on writes to read-only registers | as metal revision | bench `registers`, `reset_clk`, `reset_apb` |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 888.8 ps (grade 800 ps) | +35.4 ps | +35.4 ps | +25.3 ps | +31.3 ps | +31.3 ps | +25.8 ps | slack |
-| hold at SS, FF; 5 ps (base) and 10 ps (production, grade) uncertainty | 0 | +24.8 ps, +5.5 ps | +19.9 ps, +4.6 ps | +23.8 ps, +7.7 ps | +27.0 ps, +7.7 ps | +27.0 ps, +7.8 ps | +27.9 ps, +9.6 ps (shift at FF +7.0 ps) | slack |
-| port budgets | 356 ps, coefficients 400 ps (grade 320 ps, 360 ps); APB 2.5 ns | met | met | met | met | met | met; tightest `coef_valid` +49.5 ps at SS | slack |
-| max transition, clock nets included | 100 ps (base), 75 ps (production, grade) | met | met | met (worst 70.7 ps) | met | met (worst 72.8 ps in the ECO's own extraction, on a tapped net) | met (worst 69.6 ps) | electrical |
-| SLVT cells | 35% at most | 10.5% | 10.5% | 13.9% | 12.2% | 12.2% | 11.1% | `make cell-report`, `make grade-cells` |
-| hold buffers | 10% of cell area at most | 3.0% | 3.0% | 2.4% | 3.3% | 3.3% | 2.5% | `make cell-report`, `make grade-cells` |
-| outline | 2:1 at 54% (square derivative 1:1, 40,801 um2 at most) | 285.66 x 142.83 um; floorplan 54.3% (layout 59.5%) | the base's, frozen | the base's; floorplan 54.3% (layout 61.3%) | the base's; floorplan 54.2% (layout 61.7%) | the stepping's, frozen | 201.96 x 201.96 um, 1:1, 40,788 um2 (goal 40,801); floorplan 54.1% (layout 61.7%) | `make cell-report`, goals, frozen |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the ECO's wires on M2 to M4 | M2 to M7 | routing |
-| static IR drop | 2% a rail | 1.14% | 1.14% | 1.25% at the grade's power | 1.07% | 1.07% | 1.00% | ir |
-| pins | south edge, spine order (square derivative: west edge) | met | frozen | the base's, pin for pin | the base's, pin for pin | the stepping's, frozen | all on the west edge, grouped by where each bus goes | `make check-floorplan`, frozen |
-| scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | 16 chains shift their pattern | 16 chains shift their pattern; 120 spare flops out of scan | 16 chains shift their pattern; no scan pin touched | 16 chains shift their pattern; 112 spare flops out of scan | `make scan-shift`, `make function-scan-shift`, `make grade-scan-shift`, `make eco-equivalence`, `make function-scope` |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | drc, lvs |
-| equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | placed netlist = its RTL; final = its synthesis; its RTL with the new gates held open = the production RTL (each synthesized, each netlist against its RTL, the two netlists against each other both ways) | final = its patched RTL (synthesized, and as RTL); only the error and `ID` bit 0 differ from the stepping's netlist | final = its synthesis from the metal revision's RTL (and as RTL); placed netlist = that RTL (CI) | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence`, `make lp-open-equivalence` |
-| ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | - (laid out anew) | - (laid out anew) | 0 added, moved, resized or removed; 12 spares rewired, 26 nets routed again, 216.5 um of wire | - (laid out anew) | `make eco-moved`, `make function-moved`, frozen |
-| ECO: tree, macros, pins, grid | frozen | - | unchanged | - | - | base layers, fill, tree, pins and every wire and via from V4 up unchanged | - | frozen, `make eco-unchanged` |
-| clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.8 ps; 13 to 30 ps (SS) | 21.6 ps; 2 to 23 ps (SS) | 42.4 ps; SRAM pins 318.6 to 352.1 ps against registers 282.2 to 324.6 ps (SS) | the stepping's tree: 42.4 ps; SRAM pins 318.6 to 352.1 ps | 29.2 ps (aim 25 ps, best 24.1 ps in a layout that missed the SRAM window); SRAM pins 289.1 to 313.3 ps against registers 271.0 to 300.2 ps (SS) | `make clock-report`, `make grade-clocks` |
-| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | 60,095 synthesized, 97,865 placed | 59,956 synthesized, 99,133 placed logic cells | the stepping's 99,133 placed logic cells | 59,658 synthesized, 98,397 placed logic cells | size, placement |
-| coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench at 0.8 ns: 99.8%, 99.2%; 26 of 30, 16 of 20 | its RTL and the production bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | metal RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
-| power, workload at TT (estimate) | none | 130.8 mW | 130.8 mW | 143.2 mW at 1.25 GHz | **107.2 mW** (limit 110) | 107.2 mW (limit 110) | **109.3 mW** (goal 110) | power |
+| target | limit | base | production | speed grade | low-power stepping | metal revision | square derivative | square revision B | run |
+|---|---|---|---|---|---|---|---|---|---|
+| throughput | 2,048 cycles a pair | 2,048 | same RTL | 2,048, bench at 0.8 ns | 2,048, production bench | 2,048, metal bench | 2,048, metal bench | 2,048, metal bench | bench `workload` |
+| latency, last bin offered to last soft symbol | 4,600 cycles | 4,444 worst, 4,164 at full load | same RTL | 4,444 worst, 4,164 at full load, bench at 0.8 ns | 4,164 at full load, production bench | 4,164 at full load, metal bench | 4,164 at full load, metal bench | 4,164 at full load, metal bench | bench, all runs; model search 4,460 |
+| soft symbols against the model | bit-exact | 12 of 12 runs on RTL and netlists | 12 of 12 runs of the patched bench on the patched RTL and netlists | 12 of 12 runs of the patched bench at 0.8 ns on the patched RTL and netlists | 12 of 12 runs of the production bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | bench, gatesim |
+| registers of the revision | interface note, Revisions | `ID` 0x46444531, energies kept across `CLEAR` | `ID` 0x46444532, energies zeroed by `CLEAR`, the clear winning a meet at one edge | as production | as production | `ID` 0x46444533, `apb_slverr` on writes to read-only registers | as metal revision | as square derivative | bench `registers`, `reset_clk`, `reset_apb` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 888.8 ps (grade 800 ps) | +35.4 ps | +35.4 ps | +25.3 ps | +31.3 ps | +31.3 ps | +25.8 ps | +21.0 ps | slack |
+| hold at SS, FF; 5 ps (base) and 10 ps (production, grade) uncertainty | 0 | +24.8 ps, +5.5 ps | +19.9 ps, +4.6 ps | +23.8 ps, +7.7 ps | +27.0 ps, +7.7 ps | +27.0 ps, +7.8 ps | +27.9 ps, +9.6 ps (shift at FF +7.0 ps) | +23.1 ps, +9.5 ps (shift at FF +9.5 ps) | slack |
+| port budgets | 356 ps, coefficients 400 ps (grade 320 ps, 360 ps); APB 2.5 ns | met | met | met | met | met | met; tightest `coef_valid` +49.5 ps at SS | met | slack |
+| max transition, clock nets included | 100 ps (base), 75 ps (production, grade) | met | met | met (worst 70.7 ps) | met | met (worst 72.8 ps in the ECO's own extraction, on a tapped net) | met (worst 69.6 ps) | met (worst 65.1 ps) | electrical |
+| SLVT cells | 35% at most | 10.5% | 10.5% | 13.9% | 12.2% | 12.2% | 11.1% | 15.2% | `make cell-report`, `make grade-cells` |
+| hold buffers | 10% of cell area at most | 3.0% | 3.0% | 2.4% | 3.3% | 3.3% | 2.5% | 2.4% | `make cell-report`, `make grade-cells` |
+| outline | 2:1 at 54% (square derivative 1:1, 40,801 um2 at most) | 285.66 x 142.83 um; floorplan 54.3% (layout 59.5%) | the base's, frozen | the base's; floorplan 54.3% (layout 61.3%) | the base's; floorplan 54.2% (layout 61.7%) | the stepping's, frozen | 201.96 x 201.96 um, 1:1, 40,788 um2 (goal 40,801); floorplan 54.1% (layout 61.7%) | the square's, frozen; floorplan 54.1% (layout 59.3%) | `make cell-report`, goals, frozen |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the ECO's wires on M2 to M4 | M2 to M7 | M2 to M7 | routing |
+| static IR drop | 2% a rail | 1.14% | 1.14% | 1.25% at the grade's power | 1.07% | 1.07% | 1.00% | 1.00% | ir |
+| pins | south edge, spine order (square derivative: west edge) | met | frozen | the base's, pin for pin | the base's, pin for pin | the stepping's, frozen | all on the west edge, grouped by where each bus goes | the square's, frozen | `make check-floorplan`, frozen |
+| scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | 16 chains shift their pattern | 16 chains shift their pattern; 120 spare flops out of scan | 16 chains shift their pattern; no scan pin touched | 16 chains shift their pattern; 112 spare flops out of scan | 16 chains shift their pattern | `make scan-shift`, `make function-scan-shift`, `make grade-scan-shift`, `make eco-equivalence`, `make function-scope` |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean | drc, lvs |
+| equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | placed netlist = its RTL; final = its synthesis; its RTL with the new gates held open = the production RTL (each synthesized, each netlist against its RTL, the two netlists against each other both ways) | final = its patched RTL (synthesized, and as RTL); only the error and `ID` bit 0 differ from the stepping's netlist | final = its synthesis from the metal revision's RTL (and as RTL); placed netlist = that RTL (CI) | final = the square's synthesis (and as RTL); placed netlist = the metal revision's RTL (CI) | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence`, `make lp-open-equivalence` |
+| ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 88,870 (23 added, 14 resized); functional ECO 0 of 88,893 (3 added, 10 nets routed again, 56 um of wire) | - (laid out anew) | - (laid out anew) | 0 added, moved, resized or removed; 12 spares rewired, 26 nets routed again, 216.5 um of wire | - (laid out anew) | - (laid out anew) | `make eco-moved`, `make function-moved`, frozen |
+| ECO: tree, macros, pins, grid | frozen | - | unchanged | - | - | base layers, fill, tree, pins and every wire and via from V4 up unchanged | - | - (macros at the square's places, north row upright) | frozen, `make eco-unchanged` |
+| clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 13.9 ps; 13 to 30 ps (SS) | 13.8 ps; 13 to 30 ps (SS) | 21.6 ps; 2 to 23 ps (SS) | 42.4 ps; SRAM pins 318.6 to 352.1 ps against registers 282.2 to 324.6 ps (SS) | the stepping's tree: 42.4 ps; SRAM pins 318.6 to 352.1 ps | 29.2 ps (aim 25 ps, best 24.1 ps in a layout that missed the SRAM window); SRAM pins 289.1 to 313.3 ps against registers 271.0 to 300.2 ps (SS) | 19.0 ps; SRAM pins 294.0 to 323.8 ps against registers 290.8 to 309.8 ps (SS) | `make clock-report`, `make grade-clocks` |
+| size | about 50,000 cells | 60,228 synthesized, 88,870 placed | 88,896 placed (the patched RTL synthesizes to 59,784) | 60,095 synthesized, 97,865 placed | 59,956 synthesized, 99,133 placed logic cells | the stepping's 99,133 placed logic cells | 59,658 synthesized, 98,397 placed logic cells | the square's 59,658 synthesized, 81,315 placed logic cells | size, placement |
+| coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench at 0.8 ns: 99.8%, 99.2%; 26 of 30, 16 of 20 | its RTL and the production bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | metal RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | metal RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
+| power, workload at TT (estimate) | none | 130.8 mW | 130.8 mW | 143.2 mW at 1.25 GHz | **107.2 mW** (limit 110) | 107.2 mW (limit 110) | **109.3 mW** (goal 110) | **105.3 mW** (goal 107) | power |
 
 The size target of about 50,000 cells is the requirements' estimate, and the
 locked limit is a ceiling. The two radix-2^2 transforms take about 42,000
@@ -86,9 +81,8 @@ Open at this release:
   open-gate equivalence proved through synthesized netlists (design review, L4)
 - metal revision with two tapped nets at 72.8 ps and 69.7 ps of 75 ps
   transition (design review, M1)
-- square derivative, revision B: not released; cell area 11,661.1 um2 against
-  the 11,600 um2 goal, 0.43 mW under the 107 mW goal, and its hand-off views
-  not yet built (runs/square_b_layout.rst)
+- square derivative, revision B: not in this release; its final layout 5
+  signs off with every goal and margin met (runs/square_b_layout.rst)
 - square derivative at 29.2 ps of register skew against the aim of 25 ps,
   0.72 mW of power margin, unregistered handshake ports at +49.5 ps (design
   review, Q3), and -137.0 ps of placed timing before the tree step's repair
