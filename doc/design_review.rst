@@ -533,4 +533,5 @@ spare figures of the trials inside their limits.
      - minor
      - Kept in the committed layout, which was signed off with it; listed as
        a weak point.
-     - Trials 3 and 8 against 1 and 6 (run record)
+     - Trials 3 and 8 against 1 and 6 (run record); in final layout 5 the
+       step removed, resized and inserted no cell (the tree stage's log)

@@ -374,6 +374,11 @@ DEF, power from each sign-off power folder's instances):
      - 11,383.6, 105.32
      - 
 
+Power recovery after the tree changed nothing in final layout 5: its table
+in the tree stage's log ends with no cell removed, resized or inserted, at a
+worst setup slack of +26.2 ps, so none of final layout 5's gain over the
+square comes from that step.
+
 Both goals, the SRAM window and every margin now hold together. The
 committed settings are final layout 5's. Before it, three final layouts had
 met the goals and the window in turn but never all together: upright, the
