@@ -102,7 +102,8 @@ square-b-power:
 	python3 scripts/power_breakdown.py $(SQUARE_B_POWER_FOLDER) signoff/fde_square_b.limits.toml "Square derivative, revision B" > $(SQUARE_B_POWER_REPORT)
 	grep '^FIGURE' $(SQUARE_B_POWER_REPORT)
 
-signoff-square-b: square-b-final $(SQUARE_B_DESIGN)
+# The frozen check reads the square's placed DEF, which the square's sign-off does not write.
+signoff-square-b: square-b-final square-place $(SQUARE_B_DESIGN)
 	@status=0; \
 	signoff run signoff/fde_square_b.toml $(SIGNOFF_FLAGS) --out build/signoff/square_b || status=1; \
 	for check in $(SQUARE_B_FINAL_CHECKS); do \
