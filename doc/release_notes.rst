@@ -6,6 +6,45 @@ and the run record in ``runs/`` that says how it was signed off. The current
 figures of every level are in the README's table of targets and in
 ``runs/signoff.csv``.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 53014ee. ``make signoff SIGNOFF_FLAGS=--release`` ran
+once on a clean checkout of that commit, beside the lock folder and with an
+empty HOME, in 155 minutes, and then ``make handoff-all`` in the
+same clone (runs/release_1_6.rst).
+
+- Base, production, speed grade, low-power stepping, metal revision and
+  square derivative: **SIGNOFF PASS fde** (29 checks passed), **fde_eco**
+  (30), **fde_1250** (30), **fde_lp** (30), **fde_lp_metal** (30) and
+  **fde_square** (29), with the release bars, at release 1.5's figures, and
+  every own check of the six passed.
+- Revision B of the square derivative (the square's netlist, outline and
+  pins laid out again to win back its buffers' area and power,
+  runs/square_b_layout.rst): **SIGNOFF PASS fde_square_b** (30 checks
+  passed), with the release bars, and every own check passed. These are the
+  floorplan, scan shift through 16 chains, four-state checks on the
+  netlist (the RTL is the square's), cell report (11,383.6 um2 against the goal of 11,600, SLVT 15.2%,
+  hold buffers 2.4%), clock report (skew 19.0 ps at SS, SRAM pins inside
+  their window) and power (105.32 mW against the goal of 107 mW).
+- Hand-off views of all seven were built and checked (``make
+  handoff-all``); revision B's abstract matches the square's in outline and
+  pins.
+- ``signoff/pending`` is empty.
+
+Known weak points at release 1.6: those of release 1.5 below, and these of
+revision B:
+
+- Setup at global routing read +11.0 ps, the lowest of its layouts, against
+  +21.0 ps at sign-off (run record, final layout 5).
+- Shift-mode hold is not read before sign-off, and the power recovery step's
+  setup margin was not confirmed by a run of its own; in the released layout
+  that step changed no cell (design review, V1, V2 and V6).
+- The channel step acts only where design repair has buffered a gated
+  macro's clock; a long channel wire left unbuffered would be found by the
+  clock report on the extracted layout, not by the flow.
+- The 93.9 um2 of hold cells more than final layout 3 were not traced.
+
 Release 1.5
 -----------
 

@@ -52,3 +52,5 @@ square b final layout 2,square_b_layout.rst,GDS and whole sign-off: SIGNOFF PASS
 square b final layout 3,square_b_layout.rst,GDS and whole sign-off: SIGNOFF FAIL on goals (cell area 11661 against 11600),sign-off (production constraints),+37.4,0,+25.1,+9.6,0,0,,11661,1.50,13.54,27.6 (clock report),322.2 (clock report),1.00 (sign-off)
 square b final layout 4,square_b_layout.rst,GDS and partial sign-off; clock report missed the SRAM window by 26.2 ps,clock report on sign-off parasitics,,,,,0,,,,,,26.5 (clock report),316.6 (clock report),
 square b final layout 5,square_b_layout.rst,GDS and whole sign-off: 28 checks pass; goals failed only on its pending row, then removed,sign-off (production constraints),+21.0,0,+23.1,+9.5,0,0,59.30,11384,2.36,15.20,19.0 (clock report),309.8 (clock report),1.00 (sign-off)
+release 1.6 first run at fd98609,release_1_6.rst,whole sign-off of seven levels: revision B failed frozen (the square's placed DEF not built on a clean checkout); every other check passed,sign-off (production constraints),,,,,,,,,,,,,
+release 1.6 revision B clean checkout,release_1_6.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+21.0,0,+23.1,+9.5 (shift +9.5),0,0,59.30,11384,2.36,15.20,19.0 (clock report),309.8 (clock report),1.00 (sign-off)

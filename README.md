@@ -63,14 +63,14 @@ later commit changes.
 
 ## Current release
 
-Release 1.5 is commit 7527065 (runs/release_1_5.rst). It adds the square
-derivative to the five levels of release 1.4. `make signoff
+Release 1.6 is commit 53014ee (runs/release_1_6.rst). It adds revision B of
+the square derivative to the six levels of release 1.5. `make signoff
 SIGNOFF_FLAGS=--release` ran once on a clean checkout of that commit and gave
-SIGNOFF PASS for `fde`, `fde_eco`, `fde_1250`, `fde_lp` and `fde_lp_metal` at
-release 1.4's figures and for `fde_square`, with every own check passing. The
-hand-off views of all six were built and checked, and `signoff/pending` is
-empty. Earlier releases and each weak point in full are in the
-[release notes](doc/release_notes.rst).
+SIGNOFF PASS for `fde`, `fde_eco`, `fde_1250`, `fde_lp`, `fde_lp_metal` and
+`fde_square` at release 1.5's figures and for `fde_square_b`, with every own
+check passing. The hand-off views of all seven were built and checked, and
+`signoff/pending` is empty. Earlier releases and each weak point in full are
+in the [release notes](doc/release_notes.rst).
 
 Open at this release:
 
@@ -81,11 +81,12 @@ Open at this release:
   open-gate equivalence proved through synthesized netlists (design review, L4)
 - metal revision with two tapped nets at 72.8 ps and 69.7 ps of 75 ps
   transition (design review, M1)
-- square derivative, revision B: not in this release; its final layout 5
-  signs off with every goal and margin met (runs/square_b_layout.rst)
 - square derivative at 29.2 ps of register skew against the aim of 25 ps,
   0.72 mW of power margin, unregistered handshake ports at +49.5 ps (design
   review, Q3), and -137.0 ps of placed timing before the tree step's repair
+- revision B at +11.0 ps of setup at global routing (+21.0 ps at sign-off),
+  shift-mode hold not read before sign-off, and a power recovery step that
+  changed no cell (design review, V1, V2 and V6)
 
 ## Layout of the repository
 
@@ -101,9 +102,10 @@ Open at this release:
 | `grade/` | the 1.25 GHz speed grade: its constraints, flow settings, design description and make targets |
 | `lp/` | the low-power stepping: its RTL patch, flow settings, design description and make targets |
 | `square/` | the square derivative: its flow settings, macro rows, west-edge pins, port-register placement and make targets |
+| `square_b/` | revision B of the square derivative: its flow settings, placement and tree hooks (driver sizing, output-pin buffers, the channel step, power recovery) and make targets |
 | `handoff/` | scripts that write and check the hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of both revisions, the speed grade, the low-power stepping, its metal revision and the square derivative, and the locked limits |
+| `signoff/` | sign-off configurations of both revisions, the speed grade, the low-power stepping, its metal revision, the square derivative and its revision B, and the locked limits |
 | `scripts/` | the project's own checks |
 | `runs/` | run records and pictures |
 
@@ -120,15 +122,15 @@ several chains read, and fails when a patch does not apply. The other steps
 run in six chains side by side, each on twelve cores given by `taskset`, and
 on a machine with fewer cores it stops at once. It prints each step's log in
 order and ends with a line `ci: N passed, N failed`. On a clean clone with an
-empty HOME it took 502 s for 31 steps beside another run on the machine
-(runs/release_1_5.rst).
+empty HOME it took 924 s for 36 steps beside the release's sign-off run on
+the machine (runs/release_1_6.rst).
 
 | chain | steps |
 |---|---|
 | base | synthesis and the flow through global placement, the floorplan and scan check, the cell report on the placed DEF, the early sign-off run on the placed DEF and the equivalence proof, then the production revision's patched bench on its patched RTL (`make production-bench`, so that the patches cannot go stale), the metal revision's patched bench on its RTL (`make metal-bench`), and the proof that the low-power stepping's RTL with the new gates held open equals the production RTL |
 | speed grade | its synthesis and placement, the floorplan check, its pins and outline against the base's placed DEF, the cell report, `signoff run signoff/fde_1250.toml --early` on its placed DEF, its equivalence proof and its bench |
 | low-power stepping | the same steps on its own layout, and the locked production bench on its RTL |
-| square derivative | its synthesis and placement, the floorplan check (two rows, pins on the west edge, 1:1), the cell report, `signoff run signoff/fde_square.toml --early` on its placed DEF and its equivalence proof (its bench is the metal revision's, run in the base chain) |
+| square derivative | its synthesis and placement, the floorplan check (two rows, pins on the west edge, 1:1), the cell report, `signoff run signoff/fde_square.toml --early` on its placed DEF and its equivalence proof (its bench is the metal revision's, run in the base chain), then the same five steps for revision B on its own placement |
 | front end | the model's tests, the schedule search's tests, and `signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants` |
 | gates | the stepping's cut-enable check for each gate |
 
@@ -144,14 +146,16 @@ own checks. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
 | low-power stepping | its RTL to GDS | `make signoff-lp`, the whole `signoff run signoff/fde_lp.toml` with the locked production bench | floorplan, scan shift, four-state checks, cell report, clock report, power by kind and unit |
 | metal revision | patched RTL and bench, metal ECO on the stepping's routed database | `make signoff-metal`, the whole `signoff run signoff/fde_lp_metal.toml` with the patched bench and the frozen base layers, tree, pins and masks from V4 up | scope proof against the stepping's netlist and its fault case, floorplan, scan shift, four-state checks, cell report, clock report, power |
 | square derivative | the metal revision's patched RTL to GDS | `make signoff-square`, the whole `signoff run signoff/fde_square.toml` with the metal revision's bench | floorplan of two rows with pins on the west edge, scan shift, four-state checks, cell report at 1:1, clock report, power by kind and unit |
+| its revision B | the square's netlist to GDS in the square's outline and pins | `make signoff-square-b`, the whole `signoff run signoff/fde_square_b.toml` with the square's pins and outline frozen | floorplan, scan shift, four-state checks on the netlist, cell report, clock report, power by kind and unit |
 
-`make handoff REVISION=base` (or `production`, `grade`, `lp`, `lp_metal` or
-`square`) runs `make handoff-views`, which writes a revision's views from its
+`make handoff REVISION=base` (or `production`, `grade`, `lp`, `lp_metal`,
+`square` or `square_b`) runs `make handoff-views`, which writes a revision's views from its
 final layout into `build/handoff/REVISION/`, and then `make handoff-check`,
 which checks them and holds each abstract to its die and pin edge. The views
 are GDS, LEF abstract, Liberty at SS and FF (the grade's at its 0.8 ns
 constraints), netlist, SPEF per corner and the SDC of both modes, as the
-integration notes describe. `make handoff-all` builds all six. Nothing built
+integration notes describe; revision B's abstract is also held to the
+square's outline and pins. `make handoff-all` builds all seven. Nothing built
 is committed.
 
 | level | other targets |
@@ -162,3 +166,4 @@ is committed.
 | low-power stepping | `make lp-synth`, `make lp-place`, `make lp-final`, `make lp-picture`, `make lp-frozen`, `make lp-cells`, `make lp-clocks`, `make lp-power`, `make lp-gate-check` (every gate cut at once), `make lp-gate-check-each`, `make lp-open-equivalence`, `make lp-open-fault` (the same comparison with the single-port wrappers' gates held shut, which passes only where a difference is found) |
 | metal revision | `make metal-sources`, `make metal-synth`, `make metal-bench`, `make metal-eco`, `make metal-scope`, `make metal-scope-fault`, `make signoff-metal` |
 | square derivative | `make square-sources`, `make square-synth`, `make square-place`, `make square-global-route`, `make square-final`, `make square-timing`, `make square-check-floorplan`, `make square-cells`, `make square-early`, `make square-equivalence`, `make square-clocks`, `make square-power`, `make square-picture`, `make signoff-square` |
+| its revision B | `make square-b-place`, `make square-b-global-route`, `make square-b-final`, `make square-b-check-floorplan`, `make square-b-cells`, `make square-b-early`, `make square-b-equivalence`, `make square-b-clocks`, `make square-b-power`, `make square-b-picture`, `make square-b-buffer-causes`, `make square-b-repair-alone`, `make signoff-square-b` |
