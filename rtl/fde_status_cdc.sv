@@ -23,12 +23,16 @@ module fde_status_cdc #(
   logic             drained;
   logic             launch;
   logic             request_sync;
+  logic [1:0]       refill;       // ones shifted in from the release
+  logic             armed;
   logic             acknowledge;
   logic             load;
 
   // CLK SIDE
+  // The reset stays out of launch, since it falls between edges and the holding register has no
+  // reset. The drain count, loaded at the first edge in reset, stops every later launch.
   assign drained = (drain_count == 5'd0);
-  assign launch = clk_reset_n && drained && !request && !acknowledge_sync;
+  assign launch = drained && !request && !acknowledge_sync;
 
   always_ff @(posedge clk) begin
     if (!clk_reset_n) begin
@@ -69,7 +73,22 @@ module fde_status_cdc #(
     .sync_out(request_sync)
   );
 
-  assign load = request_sync && !acknowledge;
+  // After preset_n alone the clk side can still hold a request raised before the reset, over a
+  // word as old as the reset. That request is acknowledged without a load. A load is armed once
+  // the request is seen low through a synchronizer refilled since the release.
+  always_ff @(posedge pclk) begin
+    if (!pclk_reset_n) begin
+      refill <= 2'b00;
+      armed <= 1'b0;
+    end else begin
+      refill <= {refill[0], 1'b1};
+      if (refill[1] && !request_sync) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  assign load = armed && request_sync && !acknowledge;
 
   always_ff @(posedge pclk) begin
     if (!pclk_reset_n) begin
