@@ -1,4 +1,4 @@
-include = "signoff/fde.limits.toml"
+include = "signoff/fde_eco.limits.toml"
 name = "fde_eco"
 # The production revision's RTL and testbench: the frozen ones with the patches of eco/ applied
 # (make production-sources).
