@@ -200,7 +200,7 @@ spare figures of the trials inside their limits.
        bench runs ``packets`` and ``periodic``
    * - D2
      - The frames that the specification gave did not follow from the rule:
-       at 2,200 cycles a pair the rule keeps the full-load frame (4,317
+       at 2,200 cycles a pair the rule keeps the full-load frame (4,316
        cycles), and a source that spreads its beats makes a cancellation job
        wait for a P0S predicted too early (up to 4,455 cycles).
      - minor

@@ -548,7 +548,8 @@ Clocks and resets
   again, from beat 0, before the slice accepts spectra. Pairs in flight are
   lost and must be resent.
 - ``preset_n`` leaves the datapath running. Status reads return zero until
-  the next snapshot arrives, at most 150 ns after the release.
+  a snapshot taken after the release arrives, at most 150 ns after the
+  release.
 - In functional mode both resets are asserted asynchronously and released
   through a synchronizer in their own domain, so the chip has no setup or
   hold to meet at ``rst_n`` and ``preset_n``. In shift mode ``test_mode``
@@ -658,8 +659,11 @@ Estimator and spine
   once per packet over the coefficient port (1,024 beats), with the stronger
   stream, the two modulations and the number of pairs this slice equalizes
   with them in bin 0. The estimator must give each slice its own pair count.
-- A packet boundary costs a slice 2,226 to 2,690 cycles, against 570 spare
-  cycles a pair at the spine's rate of 1.76 Gsym/s. Eight slices keep up
+- A packet boundary costs a slice 2,224 to 2,665 cycles, counted as the
+  spacing beyond 2,048 cycles between the last beats on either side of the
+  boundary with sources that offer at once (specification, Packet
+  boundaries). The spine's rate of 1.76 Gsym/s leaves 570 spare cycles a
+  pair. Eight slices keep up
   only with packets of at least five pairs a slice (40 block pairs). Shorter
   packets are equalized correctly, but the spine must then hold spectra back.
 - Spectra must be scaled as the arithmetic note states (Y = a (H S + n) with

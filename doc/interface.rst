@@ -145,9 +145,9 @@ bin order 0 to 511. The block places no other rule on the source: it may drop
 The first of these reasons can hold at any beat. The next three hold a pair's
 first beat only, and pacing holds its last beat only. Between the first beat
 and the last, ``spec_ready`` is high. Apart from these cases ``spec_ready`` is
-high, at the latest 4 cycles after the last of them ends, and the last beat is
-taken at the first edge at which it is offered and pacing allows it. That
-edge is where the pair's latency counts from: the first edge at which
+high, and a waiting beat is taken at the latest at the fourth rising edge after
+the edge at which the last of them ends. The last beat is taken at the first
+edge at which it is offered and pacing allows it. That edge is where the pair's latency counts from: the first edge at which
 ``spec_valid`` is high with the last beat as the next beat, or, for a pair that
 pacing holds, the edge that accepts the last beat.
 
@@ -200,9 +200,9 @@ Accesses follow APB4. A transfer is a setup phase and an access phase with
 ``apb_sel`` high, and it takes effect when it completes (``apb_enable`` and
 ``apb_ready`` high). Whatever the other inputs show while ``apb_sel`` is low,
 or in a setup phase, has no effect. Every access takes no wait state (``apb_ready`` is high
-in the first cycle of the access phase) unless ``preset_n`` is asserted, or
-was released fewer than four ``pclk`` edges earlier (two for the
-synchronizer, one for the response register). ``rst_n`` does not stall APB
+in the first cycle of the access phase) unless ``preset_n`` is asserted or was
+released shortly before. Such an access completes at the fourth rising
+``pclk`` edge after ``preset_n`` rises. ``rst_n`` does not stall APB
 accesses.
 ``apb_slverr`` is high with ``apb_ready`` for an address of 0x030 or above.
 Writes to read-only registers are ignored without an error, except in the
@@ -278,7 +278,8 @@ at the next ``pclk`` edge. ``apb_prot`` is not used.
    * - bits
      - field
    * - 0
-     - ``COEF_VALID``: a complete coefficient set is present
+     - ``COEF_VALID``: 0 from ``rst_n`` until the first load completes, then 1,
+       also while a later load runs
    * - 1
      - ``IDLE``: no pair is in flight (from its first accepted beat to its
        last soft symbol)
@@ -291,28 +292,39 @@ at the next ``pclk`` edge. ``apb_prot`` is not used.
    * - 15:8
      - pair count of the current set (0 stands for 256)
    * - 24:16
-     - pairs of the current set still to be accepted (0 to 256)
+     - pairs of the current set whose last beat is still to be accepted (0 to
+       256)
+
+Bits 2 to 4, 15:8 and 24:16 take the new set's values at the edge that
+transfers its 1,024th beat.
+
+``PAIRS_IN`` and ``LOADS`` count at the first rising ``clk`` edge after the
+edge that transfers the pair's last beat or the load's 1,024th beat.
+``PAIRS_OUT`` counts at the edge that samples the pair's last soft symbol, and
+``LATENCY_MAX`` updates one edge after that. ``SATURATIONS`` counts at
+internal edges.
 
 The counters wrap modulo 2^32. ``STATUS`` is not cleared by ``CLEAR``. The
-error energies are cleared by it in the production revision and the speed
-grade only (see Revisions below). After ``rst_n`` the counters, error energies and
+error energies are cleared by it in every revision but the base (see
+Revisions below). After ``rst_n`` the counters, error energies and
 ``LATENCY_MAX`` start at zero, and ``STATUS`` shows ``IDLE`` at 1 and every
 other field at 0 until the first load completes. Bits of ``STATUS`` that the
 table does not list read 0.
 
 The registers from 0x008 upwards are a snapshot of the ``clk`` domain. The
-``clk`` side copies all of them at once into a holding register and hands it
-over with a four-phase handshake, and the ``pclk`` side loads it at the rising
-request. A read therefore never mixes two snapshots, and in functional mode
-the snapshot is at most 150 ns old (55 ns by design).
+``clk`` side copies all of them at once into a holding register at a ``clk``
+edge and hands it over with a four-phase handshake, and the ``pclk`` side
+loads it at the rising request. A read therefore never mixes two snapshots,
+and in functional mode the snapshot is at most 150 ns old (55 ns by design).
+Resets below give what a reset of either side does to the snapshot.
 
 Requests that meet:
 
-- ``CLEAR`` and a counter update in the same ``clk`` cycle: the clear wins,
-  and that update is lost.
-- A ``CLEAR`` that completes while an earlier one awaits its acknowledge is
-  merged with it. Any other ``CLEAR`` clears the counters once, within 50 ns
-  of its completion. With the handshake at rest (no ``CLEAR`` in the 20
+- ``CLEAR`` and a counter update at the same ``clk`` edge (see above for the
+  edge of each update): the clear wins, and that update is lost.
+- A ``CLEAR`` that completes 1 to 3 ``pclk`` cycles after an earlier one, with
+  the handshake at rest before that one, is merged with it. Any other
+  ``CLEAR`` clears the counters once, within 50 ns of its completion. With the handshake at rest (no ``CLEAR`` in the 20
   ``pclk`` cycles before), it acts at exactly the fourth rising ``clk`` edge
   after the rising ``pclk`` edge that follows the edge completing its access.
   The counters read zero after that edge, and an update at that edge is
@@ -395,18 +407,18 @@ responses, the error is decided in the setup phase and is given with
 released, which waits for ``apb_ready``, gets the same answer as any other.
 Software tells the revisions apart by ``ID``.
 
-In the production revision, the speed grade and the low-power stepping an
-error energy reads zero
-from the ``clk`` edge at which a ``CLEAR`` acts until a job of its kind
+In every revision but the base an error energy reads zero from the ``clk``
+edge at which a ``CLEAR`` acts until a job of its kind
 completes after that edge.
 Software that clears, waits and reads can therefore tell a slice that
 completed no job of a kind since the clear from one that did.
 
 An error energy takes its job's figure at one ``clk`` edge. For ``ERROR_C1``
 and ``ERROR_C2`` this is the third rising edge after the edge that samples the
-job's last soft symbol at the port. ``ERROR_P0S`` and ``ERROR_P0W`` have no
-port of their own, and follow the same rule inside. Requests that meet, in the
-production revision, the speed grade and the low-power stepping:
+job's last soft symbol at the port. ``ERROR_P0S`` and ``ERROR_P0W`` take their
+figure 1,062 cycles after their job starts. A lone pair's P0S starts 33
+cycles after the edge that takes its last beat, and its P0W 512 cycles after
+that. Requests that meet, in every revision but the base:
 
 - ``CLEAR`` and a job's completion at the same ``clk`` edge: the clear wins,
   the energy reads zero, and that job's figure is lost, as for the counters.
@@ -424,6 +436,9 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain.
 Each is synchronized in its own domain: assertion acts at once, release after
 two edges of the domain's clock. Every other register resets synchronously.
+Either reset acts in full at any width, and its domain stays in reset until
+the second edge of its clock after the release. ``pclk`` may stop only while
+``preset_n`` is low. The datapath needs neither.
 
 ``rst_n`` alone:
 
@@ -436,16 +451,17 @@ two edges of the domain's clock. Every other register resets synchronously.
   snapshot of the reset values follows within 100 ns after the release.
 - A ``CLEAR`` in flight when ``rst_n`` is asserted may act again just after
   the release, on counters that are zero by then.
-- ``coef_ready`` rises within four cycles after ``rst_n`` rises. A beat
-  offered in the first cycle after the release is taken once ``coef_ready``
-  is high.
+- ``coef_ready`` is high from the third rising ``clk`` edge after ``rst_n``
+  rises, so a beat offered in the first cycle after the release is taken at
+  the fourth.
 
 ``preset_n`` alone:
 
 - From the moment ``preset_n`` falls, ``apb_ready`` is low. An access in
   progress is extended by wait states and completes after the release.
-- The registers on the ``pclk`` side reset to zero and reload with the next
-  snapshot, within 150 ns after the release.
+- The registers on the ``pclk`` side reset to zero and read zero until a
+  snapshot taken after the release arrives, within 150 ns after the release
+  (about 50 ns).
 - The datapath and the ``clk`` ports are untouched, and soft symbols continue
   unchanged.
 - A ``CLEAR`` takes effect if the ``pclk`` edge after the one that completes
@@ -453,15 +469,25 @@ two edges of the domain's clock. Every other register resets synchronously.
   edge, the ``CLEAR`` is dropped with the rest of the ``pclk`` domain's state and
   never acts, also not after the release.
 - An access that starts in the first cycle after the release is extended by
-  wait states until one ``pclk`` cycle after the synchronizer has released,
-  and then completes.
+  wait states, as above.
 
-Neither reset alone can load a snapshot or a clear of its own: a crossing
-transfers data only on a rising request, and requests and acknowledges reset
-low. After a ``clk`` reset the ``clk`` side keeps its request low and its
-holding register unchanged for 33 ``clk`` cycles after the release, longer
-than a request caught by the ``pclk`` synchronizer needs to load, and then
-until the acknowledge is low. The holding register is never reset.
+Neither reset alone can load a snapshot or a clear of its own. Each crossing
+transfers data only on a rising request, and each side's request or
+acknowledge resets low with its own domain.
+
+- The holding register of the status crossing is never reset. No reset term
+  enters its load enable, so it loads a whole word at a ``clk`` edge or none.
+  The first ``clk`` edge in reset stops every later load.
+- After a ``clk`` reset the ``clk`` side keeps its request low and its holding
+  register unchanged for 33 ``clk`` cycles after the release, longer than a
+  request caught by the ``pclk`` synchronizer needs to load, and then until
+  the acknowledge is low.
+- After a ``pclk`` reset the ``clk`` side may still hold a request that it
+  raised before or during the reset, over a word as old as the reset. The
+  ``pclk`` side acknowledges that request without loading it, and loads only
+  a request that rises after it has seen the request low through its
+  synchronizer, refilled since the release. Every snapshot it loads is
+  therefore taken after the release.
 
 Scan and test
 -------------

@@ -290,9 +290,9 @@ latest start bounds.
 
 At full load the rule settles into the frame P0S(n), P0W(n), C2(n-1), C1(n).
 With beats on consecutive cycles it keeps that frame up to about 2,340 cycles
-a pair (4,317 cycles of latency at 2,200), moves to P0S(n), C2(n-1), P0W(n),
+a pair (4,316 cycles of latency at 2,200), moves to P0S(n), C2(n-1), P0W(n),
 C1(n) with idle cycles above that, and at long spacings runs C1 and C2 each D
-after the job before (3,283 cycles).
+after the job before (3,282 cycles for a lone pair).
 
 Latency from a pair's last bin at full load:
 
@@ -301,8 +301,8 @@ Latency from a pair's last bin at full load:
 
    * - part
      - cycles
-   * - last beat to P0S start
-     - 34
+   * - edge that takes the last beat to P0S start
+     - 33
    * - P0S start to C1 start (P0W and C2 of the pair before between)
      - 1,536
    * - C1 start to C2 start (P0S and P0W of the next pair between)
@@ -310,7 +310,7 @@ Latency from a pair's last bin at full load:
    * - C2 start through the inverse transform, slicer and output register
      - 1,059
    * - total
-     - 4,165 of 4,600
+     - 4,164 of 4,600
 
 The model's job-level search (``model/schedule.py``) of this rule over
 periodic sources from 2,048 to 5,000 cycles a pair at 128 phases, an idle
@@ -335,11 +335,13 @@ both read bin 511). The count keeps a pair that waits upstream with the coeffici
 own packet, whatever the order in which the estimator offers loads and
 spectra.
 
-A boundary costs 2,226 to 2,690 cycles of a slice's time (the last pair's C2,
-the load of 1,024 beats and the next pair's bins), against 570 spare cycles a
-pair at the spine's rate. Eight slices therefore keep up only with packets of
-at least five pairs a slice (40 block pairs); the integration notes state that
-minimum.
+A boundary costs a slice the last pair's C2, the load of 1,024 beats and the
+next pair's bins. Counted as the spacing beyond 2,048 cycles between the last
+beats on either side of the boundary, with sources that offer at once, it is
+2,224 cycles at an idle slice and 2,665 at full load (bench run ``packets``).
+The spine's rate leaves 570 spare cycles a pair. Eight slices therefore keep up
+only with packets of at least five pairs a slice (40 block pairs), and the
+integration notes state that minimum.
 
 Clocks, resets and modes
 ------------------------
@@ -376,13 +378,27 @@ its reset is asserted.
 Only two things cross between the clocks: the status snapshot from ``clk``
 to ``pclk`` and the counter clear from ``pclk`` to ``clk``. Both use a
 four-phase handshake through ``fde_sync``, whose request and acknowledge reset
-low, and data is taken only on a rising request. The ``clk`` side's holding
-register is not reset. After a ``clk`` reset the request stays low and the
-holding register unchanged for 33 ``clk`` cycles after the release (more than
-twice the 2 pclk + 3 clk cycles that a request caught by the ``pclk``
-synchronizer needs to load), and then until the acknowledge is low, so the
-``pclk`` side never loads a cleared or mixed word. The wait is needed because
-the acknowledge of the cut transfer may not have risen yet at the release.
+low with their own domain, and data is taken only on a rising request. The
+``clk`` side's holding register is not reset, and no reset term enters its
+load enable, because the reset falls between edges and would reach its 320
+flops at different times. The drain count, loaded at the first edge in reset,
+stops every later load, so the register takes a whole word or none. After a
+``clk`` reset the request stays low and the holding register unchanged for 33
+``clk`` cycles after the release (more than twice the 2 pclk + 3 clk cycles
+that a request caught by the ``pclk`` synchronizer needs to load), and then
+until the acknowledge is low, so the ``pclk`` side never loads a cleared or
+mixed word. The wait is needed because the acknowledge of the cut transfer may
+not have risen yet at the release.
+
+A ``pclk`` reset alone leaves the ``clk`` side's request as it was, and while
+the acknowledge is held low the ``clk`` side raises one more request and keeps
+it. The ``pclk`` side therefore arms its load only once it has seen the request
+low through its synchronizer after two edges of refill since the release. A
+request still high from before the release is acknowledged without a load,
+the ``clk`` side then takes a fresh word, and the first snapshot arrives about
+50 ns after the release. In the clear crossing the same case under ``rst_n``
+alone repeats a clear on counters that the reset has zeroed, which the
+interface allows.
 
 Scan is full. Every flop is a scan flop except the four reset synchronizer
 stages. There are 16 chains: 15 balanced chains in ``clk`` and one short chain
