@@ -18,6 +18,7 @@ module fde_status_cdc #(
 
   logic [WIDTH-1:0] holding;      // never reset
   logic             request;
+  logic             request_delayed;  // never reset
   logic             acknowledge_sync;
   logic [4:0]       drain_count;
   logic             drained;
@@ -30,9 +31,11 @@ module fde_status_cdc #(
 
   // CLK SIDE
   // The reset stays out of launch, since it falls between edges and the holding register has no
-  // reset. The drain count, loaded at the first edge in reset, stops every later launch.
+  // reset. It can also reach request and the drain count at different edges, so a request that
+  // the reset cut still blocks the next edge through its unreset copy. From then on the drain
+  // count, loaded at every edge in reset, stops every launch until the drain has passed.
   assign drained = (drain_count == 5'd0);
-  assign launch = drained && !request && !acknowledge_sync;
+  assign launch = drained && !request && !request_delayed && !acknowledge_sync;
 
   always_ff @(posedge clk) begin
     if (!clk_reset_n) begin
@@ -50,6 +53,10 @@ module fde_status_cdc #(
     end else if (acknowledge_sync) begin
       request <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    request_delayed <= request;
   end
 
   always_ff @(posedge clk) begin
