@@ -483,6 +483,23 @@ foreach corner [lmap scene [sta::scenes] { $scene name }] {
   }
 }
 
+# PORT BUFFERS
+# Setup repair takes out buffers, the one that a port meets first included, and no port may meet
+# logic directly. The buffers on port nets are kept from here on.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "Port buffers kept: $port_buffers"
+
 # REPAIR
 repair_design_helper
 repair_timing_helper
