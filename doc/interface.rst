@@ -322,13 +322,17 @@ Requests that meet:
 
 - ``CLEAR`` and a counter update at the same ``clk`` edge (see above for the
   edge of each update): the clear wins, and that update is lost.
-- A ``CLEAR`` that completes 1 to 3 ``pclk`` cycles after an earlier one, with
-  the handshake at rest before that one, is merged with it. Any other
-  ``CLEAR`` clears the counters once, within 50 ns of its completion. With the handshake at rest (no ``CLEAR`` in the 20
-  ``pclk`` cycles before), it acts at exactly the fourth rising ``clk`` edge
-  after the rising ``pclk`` edge that follows the edge completing its access.
-  The counters read zero after that edge, and an update at that edge is
-  lost.
+- A ``CLEAR`` that completes at the ``pclk`` edge that sends an earlier one
+  to the ``clk`` side, or at either of the next two edges, is merged with it,
+  even where that one has acted already. With the handshake at rest before the
+  earlier one, that is a ``CLEAR`` completing 1 to 3 ``pclk`` cycles after it.
+  Any other ``CLEAR`` clears the counters once, within 50 ns of its
+  completion. With the handshake at rest (no ``CLEAR`` in the 20 ``pclk``
+  cycles before), it acts at the fourth rising ``clk`` edge after the rising
+  ``pclk`` edge that follows the edge completing its access, or at the fifth
+  where a ``clk`` edge falls inside the synchronizer's capture window just
+  after that ``pclk`` edge. The counters read zero after that edge, and an
+  update at that edge is lost.
 - ``CLEAR`` also sets ``LATENCY_MAX`` to zero.
 - A read of a register while a new snapshot arrives returns the old or the
   new snapshot, either one whole.
@@ -467,7 +471,8 @@ the second edge of its clock after the release. ``pclk`` may stop only while
 - A ``CLEAR`` takes effect if the ``pclk`` edge after the one that completes
   its access comes before ``preset_n`` falls. If ``preset_n`` falls before that
   edge, the ``CLEAR`` is dropped with the rest of the ``pclk`` domain's state and
-  never acts, also not after the release.
+  never acts, also not after the release. A fall within about 0.1 ns of that
+  edge may give either outcome.
 - An access that starts in the first cycle after the release is extended by
   wait states, as above.
 
@@ -475,9 +480,10 @@ Neither reset alone can load a snapshot or a clear of its own. Each crossing
 transfers data only on a rising request, and each side's request or
 acknowledge resets low with its own domain.
 
-- The holding register of the status crossing is never reset. No reset term
-  enters its load enable, so it loads a whole word at a ``clk`` edge or none.
-  The first ``clk`` edge in reset stops every later load.
+- The holding register of the status crossing is never reset, and it loads a
+  whole word at a ``clk`` edge or none, since no reset term enters its load
+  enable. A request that the reset cuts holds the load off at the next edge,
+  and from then on the drain count holds it off.
 - After a ``clk`` reset the ``clk`` side keeps its request low and its holding
   register unchanged for 33 ``clk`` cycles after the release, longer than a
   request caught by the ``pclk`` synchronizer needs to load, and then until

@@ -381,8 +381,13 @@ four-phase handshake through ``fde_sync``, whose request and acknowledge reset
 low with their own domain, and data is taken only on a rising request. The
 ``clk`` side's holding register is not reset, and no reset term enters its
 load enable, because the reset falls between edges and would reach its 320
-flops at different times. The drain count, loaded at the first edge in reset,
-stops every later load, so the register takes a whole word or none. After a
+flops at different times. The reset can also reach the request and the drain
+count at different edges, and the counters it snapshots then stand half reset
+for one edge. An unreset copy of the request therefore holds the load off at
+the edge after a request that the reset cut, which the ``pclk`` side may
+still load, and from the second edge in reset the drain count holds it off.
+The register takes a whole word or none, and a word that the ``pclk`` side
+can load is never half reset. After a
 ``clk`` reset the request stays low and the holding register unchanged for 33
 ``clk`` cycles after the release (more than twice the 2 pclk + 3 clk cycles
 that a request caught by the ``pclk`` synchronizer needs to load), and then
