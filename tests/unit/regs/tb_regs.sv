@@ -137,10 +137,17 @@ module tb_regs;
   int      pclk_resets = 0;
   realtime pclk_reset_time = 0.0;
   realtime pclk_release_time = 0.0;
+  realtime preset_release_time = 0.0;
+  logic [15:0] stamp_at_release;
 
   always @(negedge preset_n) begin
     pclk_resets++;
     pclk_reset_time = $realtime;
+  end
+
+  always @(posedge preset_n) begin
+    preset_release_time = $realtime;
+    stamp_at_release = stamp;
   end
 
   always @(posedge u_dut.pclk_reset_n) begin
@@ -600,6 +607,10 @@ module tb_regs;
     if ($realtime - released > AGE_LIMIT) begin
       fail($sformatf("snapshot reloaded %0.1f ns after the release", ($realtime - released) / 1000.0));
     end
+    if (u_dut.snapshot != '0 && u_dut.snapshot[31:16] < stamp_at_release) begin
+      fail($sformatf("first snapshot after preset_n is of clk cycle %0d, before the release at cycle %0d",
+                     u_dut.snapshot[31:16], stamp_at_release));
+    end
     if (clear_pulses != pulses) begin
       fail("preset_n alone gave a clear pulse");
     end
@@ -656,6 +667,11 @@ module tb_regs;
     logic [31:0] value;
     logic        error;
     int          waits;
+
+    // A snapshot taken after the last preset_n release is loaded by now.
+    if ($realtime < preset_release_time + AGE_LIMIT) begin
+      #(preset_release_time + AGE_LIMIT - $realtime);
+    end
     rst_n = 1'b0;
     #(real'($urandom_range(300, 20000)));
     rst_n = 1'b1;
