@@ -213,6 +213,12 @@ x-check-netlist:
 	  scripts/x_check.sv | tee $(X_WORK)/simulation.log | grep -v warning
 	grep -q '^X CHECK PASS' $(X_WORK)/simulation.log
 
+# Unit tests of the register block and of the status crossing alone, with an unknown clk reset
+# at the crossing's launch edges.
+unit-tests:
+	cd tests/unit/regs && set -o pipefail && $(SIMULATOR) sim -f files.f --top tb_regs | grep -v warning
+	cd tests/unit/status_cdc && set -o pipefail && $(SIMULATOR) sim -f files.f --top tb_status_cdc | grep -v warning
+
 # DESIGN REPAIR ALONE
 # The placement buffers of a saved global placement are taken out and design repair alone
 # buffers that placement again, under the flow's margins (scripts/repair_alone.tcl).
