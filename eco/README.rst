@@ -292,10 +292,18 @@ all three ECO scripts time.
   by 1,024-row truth tables over ``apb_addr[11:2]`` (a net that depends on
   anything else has no table), the inverted write strobe by a table over
   ``apb_write``, the response by name (the D pin of ``ready_register``).
-  Of the nets that compute a term, one without wire above M4 is taken, the
-  one nearest the cut point; where none has, the complement through a spare
-  inverter. A net farther than ``METAL_TAP_UM`` from the cut point is reached
-  through a spare buffer beside its nearest pin.
+  Of the nets that compute a term, one without wire above M4 is taken, then
+  one whose driver is not of a fractional drive strength (an INVxp33 took a
+  new branch to 142 ps), then the one nearest the cut point; where none has
+  no wire above M4, the complement through a spare inverter. A net farther
+  than ``METAL_TAP_UM`` from the cut point is reached through a spare buffer
+  beside its nearest pin, or a spare inverter where the complement is taken.
+- A spare's wire to a cut point farther than ``METAL_REPEAT_UM`` gets spare
+  repeaters on the way, each within that distance of the one before and a
+  third of it nearer the cut point: buffers
+  where one is free, inverters otherwise, and one more inverter at the end of
+  an odd count. The spares within ``METAL_TAP_UM`` of the cut point are left
+  to the gates there.
 - Each gate is the nearest free spare of its kind (every input still on the
   group's tie net). Its inputs leave the tie net, and its output gets a new
   net named ``metal_*``.
@@ -322,6 +330,9 @@ dont_touch again on every spare, tie cell and tie net.
    * - ``METAL_TAP_UM``
      - 20 um
      - distance beyond which a tapped net is reached through a spare buffer
+   * - ``METAL_REPEAT_UM``
+     - 30 um
+     - longest wire from one spare repeater to the next
    * - ``METAL_ID_OLD``, ``METAL_ID_NEW``
      - 0x46444532, 0x46444533
      - the ID words; a bit may only be set

@@ -134,11 +134,20 @@ proc net_distance {net point} {
 }
 
 # Of nets that carry the same value, the nearest to a point whose wires stay below the frozen
-# layers, since a net that gains a pin is routed again whole; failing that, the nearest.
+# layers, since a net that gains a pin is routed again whole, and whose driver is not one of the
+# kit's fractional drive strengths, which a new branch takes over the slew limit; failing that,
+# the nearest.
+proc weak_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [regexp {xp[0-9]+_} [[[$iterm getInst] getMaster] getName]] }
+  }
+  return 0
+}
+
 proc nearest_net {nets point} {
   set best ""
   foreach net $nets {
-    set key [list [reaches_frozen $net] [net_distance $net $point]]
+    set key [list [reaches_frozen $net] [weak_driver $net] [net_distance $net $point]]
     if {$best eq "" || [before $key $best_key]} {
       set best $net
       set best_key $key
@@ -176,7 +185,11 @@ proc cut_pin {register} {
 }
 
 proc before {key other} {
-  expr {[lindex $key 0] < [lindex $other 0] || ([lindex $key 0] == [lindex $other 0] && [lindex $key 1] < [lindex $other 1])}
+  foreach value $key other_value $other {
+    if {$value < $other_value} { return 1 }
+    if {$value > $other_value} { return 0 }
+  }
+  return 0
 }
 
 # ADDRESS TERMS
@@ -308,9 +321,9 @@ proc address_term {expression point name {care 1}} {
   if {![llength $good]} {
     set inverted [lmap net [address_nets "!($expression)" $point $care] { if {[reaches_frozen $net]} continue; set net }]
     if {[llength $inverted]} {
-      set net [tap [nearest_net $inverted $point] $point ${name}_n]
-      puts "METAL term $expression: inverted [$net getName]"
-      return [spare_gate INVx2_ASAP7_75t_R $point $name [list A $net]]
+      set net [tap [nearest_net $inverted $point] $point $name 1]
+      puts "METAL term $expression: inverted, [$net getName]"
+      return $net
     }
   }
   if {![llength $nets]} { error "no net in the address decode computes $expression" }
@@ -319,9 +332,14 @@ proc address_term {expression point name {care 1}} {
   return $net
 }
 
-proc tap {net point name} {
+# With invert set, the tap is a spare inverter, beside the pin where the wire is long and at the
+# point where it is short, so that the gates at the point keep the spares of their own group.
+proc tap {net point name {invert 0}} {
   set units [$::block getDbUnitsPerMicron]
-  if {[net_distance $net $point] <= $::env(METAL_TAP_UM) * $units} { return $net }
+  if {[net_distance $net $point] <= $::env(METAL_TAP_UM) * $units} {
+    if {!$invert} { return $net }
+    return [spare_gate INVx2_ASAP7_75t_R $point $name [list A $net]]
+  }
   set nearest ""
   foreach iterm [$net getITerms] {
     set gap [distance [pin_point $iterm] $point]
@@ -330,7 +348,45 @@ proc tap {net point name} {
       set nearest_gap $gap
     }
   }
-  spare_gate BUFx2_ASAP7_75t_R [pin_point $nearest] ${name}_tap [list A $net]
+  set master [expr {$invert ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set tapped [spare_gate $master [pin_point $nearest] ${name}_tap [list A $net]]
+  repeat $tapped $point $name
+}
+
+# A spare buffer's wire to a far point gets repeaters on the way, each within METAL_REPEAT_UM of
+# the one before and a third of that nearer the point, since a spare BUFx2 drives only that much wire within the
+# slew limit. A group holds two buffers and two inverters, and several wires can take the same
+# way, so inverters serve where no buffer is free, and an odd count gets one more inverter at
+# the end. The spares within METAL_TAP_UM of the point are left to the gates of the change.
+proc repeat {net point name} {
+  set limit [expr {$::env(METAL_REPEAT_UM) * [$::block getDbUnitsPerMicron]}]
+  set from [pin_point [driver $net]]
+  set inverted 0
+  set index 0
+  while {[distance $from $point] > $limit} {
+    set best_place ""
+    foreach inst $::spares {
+      set master [[$inst getMaster] getName]
+      if {$master ni {BUFx2_ASAP7_75t_R INVx2_ASAP7_75t_R} || ![free_spare $inst]} continue
+      set place [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+      set left [distance $place $point]
+      if {[distance $from $place] > $limit || $left > [distance $from $point] - $limit / 3} continue
+      if {$left < $::env(METAL_TAP_UM) * [$::block getDbUnitsPerMicron]} continue
+      set key [list [expr {$master ne "BUFx2_ASAP7_75t_R"}] $left]
+      if {$best_place eq "" || [before $key $best_key]} {
+        set best_place $place
+        set best_master $master
+        set best_key $key
+      }
+    }
+    if {$best_place eq ""} break
+    set net [spare_gate $best_master $best_place ${name}_repeat$index [list A $net]]
+    if {$best_master eq "INVx2_ASAP7_75t_R"} { set inverted [expr {!$inverted}] }
+    set from $best_place
+    incr index
+  }
+  if {$inverted} { set net [spare_gate INVx2_ASAP7_75t_R $from ${name}_repeat$index [list A $net]] }
+  return $net
 }
 
 # NEXT STATE
@@ -374,7 +430,19 @@ foreach net $write_nets {
   if {[dict get $write_tables $net] eq {1 0}} { lappend write_inverted $net }
 }
 if {![llength $write_inverted]} { error "no inverted copy of apb_write" }
-set not_write [tap [nearest_net $write_inverted $point] $point metal_error_not_write]
+
+# An inverted copy with a weak driver is left alone, and a spare inverter makes the term from a
+# copy of the other polarity.
+set candidate [nearest_net $write_inverted $point]
+set write_copies {}
+foreach net $write_nets {
+  if {[dict get $write_tables $net] eq {0 1} && ![weak_driver $net]} { lappend write_copies $net }
+}
+if {[weak_driver $candidate] && [llength $write_copies]} {
+  set not_write [tap [nearest_net $write_copies $point] $point metal_error_not_write 1]
+} else {
+  set not_write [tap $candidate $point metal_error_not_write]
+}
 puts "METAL term not apb_write: [$not_write getName]"
 
 set o49 [address_term {$a4 || $a5 || $a6 || $a7 || $a8 || $a9} $point metal_error_o49]
