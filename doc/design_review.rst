@@ -40,6 +40,14 @@ SLVT and hold shares, utilization and the power estimate), with the trials
 then on record. That reading found the flops' clock pins unchanged by their
 sizing up to x3 (0.48 to 0.49 fF, x4 0.65 fF), and skew, SLVT, hold-cell and
 spare figures of the trials inside their limits.
+C1 and C2 come from a probe of the status crossing with long ``preset_n``
+pulses and a reading of its reset terms, and C3 and C4 from an independent
+reading of the crossing's repair and of the clear crossing against the
+interface note's reset and ``CLEAR`` rules, with simulations of skewed reset
+arrival and of ``CLEAR`` sequences. That reading found the repaired status
+crossing sound under ``preset_n`` of every length and phase, a stopped
+``pclk``, overlapping resets and a scrambled handshake (36,000 random reset
+cases), with the first snapshot at most 55.3 ns after a ``preset_n`` release.
 
 .. list-table::
    :header-rows: 1
@@ -535,3 +543,39 @@ spare figures of the trials inside their limits.
        a weak point.
      - Trials 3 and 8 against 1 and 6 (run record); in final layout 5 the
        step removed, resized and inserted no cell (the tree stage's log)
+   * - C1
+     - ``preset_n`` alone for 3.2 us while a load completed: the ``clk`` side
+       kept the request that it raised during the reset, and the first
+       snapshot after the release was the word from when ``preset_n`` fell.
+     - serious
+     - The ``pclk`` side acknowledges such a request without a load, and
+       loads only after it has seen the request low through a synchronizer
+       refilled since the release.
+     - Bench run ``reset_apb`` (``preset_n`` of 1.2, 3.2 and 8.6 us, reads
+       every other ``pclk`` cycle from the release); register unit test
+   * - C2
+     - ``rst_n`` falling inside the setup window of a launch edge reached the
+       holding register's load enable, so its 320 flops could take a mixed
+       word that the ``pclk`` side later loads.
+     - serious
+     - No reset term in the load enable; the drain count stops later loads.
+     - Crossing unit test with the reset unknown across 24 launch edges
+       (the enable must stay known)
+   * - C3
+     - C2's repair alone: a reset that reaches the request flop before an
+       edge and the drain count after it let the holding register take the
+       half-reset counters one edge later, while the ``pclk`` side still had
+       the cut request to load.
+     - serious
+     - An unreset copy of the request holds the load off at the edge after a
+       request that the reset cut.
+     - Crossing unit test with the reset skewed between the flops at 40
+       edges of a handshake, both ways, both reset lengths
+   * - C4
+     - Three ``CLEAR`` writes 4 ``pclk`` cycles apart: the third was merged
+       with the second after the second had acted, which the interface note
+       did not allow.
+     - minor
+     - The note gives the merge window from the edge that sends the earlier
+       ``CLEAR``; the RTL is unchanged.
+     - None beyond the reading; listed as a weak point
