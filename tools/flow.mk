@@ -219,6 +219,18 @@ unit-tests:
 	cd tests/unit/regs && set -o pipefail && $(SIMULATOR) sim -f files.f --top tb_regs | grep -v warning
 	cd tests/unit/status_cdc && set -o pipefail && $(SIMULATOR) sim -f files.f --top tb_status_cdc | grep -v warning
 
+# The bench's reset_apb run with the long preset_n holds of tb/preset_hold.patch, on a patched
+# copy of the bench, since the bench itself is locked.
+PRESET_WORK = $(BUILD)/preset_bench
+
+preset-bench:
+	rm -rf $(PRESET_WORK) && mkdir -p $(PRESET_WORK)
+	cp -r tb $(PRESET_WORK)/
+	patch -d $(PRESET_WORK) -p1 --forward --no-backup-if-mismatch --reject-file=- < tb/preset_hold.patch
+	set -o pipefail; $(SIMULATOR) sim --top fde_tb --threads 3 $(RTL_FILES) $(MACRO_MODELS) tb/cells/*.sv \
+	  $(PRESET_WORK)/tb/fde_tb.sv +test=reset_apb +period_ns=0.8888 | tee $(PRESET_WORK)/simulation.log | grep -v warning
+	grep -q '^BENCH PASS' $(PRESET_WORK)/simulation.log
+
 # DESIGN REPAIR ALONE
 # The placement buffers of a saved global placement are taken out and design repair alone
 # buffers that placement again, under the flow's margins (scripts/repair_alone.tcl).
