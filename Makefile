@@ -11,7 +11,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 SYNTH_SDC ?= $(FUNC_SDC)
 
 .PHONY: ci model-test front-end synth place check-floorplan equivalence early timing picture
-.PHONY: scan-shift x-check x-check-netlist cell-report clock-report unit-tests \
+.PHONY: scan-shift x-check x-check-netlist cell-report clock-report unit-tests preset-bench \
   global-route route final signoff signoff-layout final-picture
 .DELETE_ON_ERROR:
 
@@ -24,7 +24,7 @@ CI_STEPS_grade = grade-place grade-check-floorplan grade-frozen grade-cells grad
 CI_STEPS_lp = lp-place lp-check-floorplan lp-frozen lp-cells lp-early lp-equivalence lp-bench
 CI_STEPS_square = square-place square-check-floorplan square-cells square-early square-equivalence \
   square-b-place square-b-check-floorplan square-b-cells square-b-early square-b-equivalence
-CI_STEPS_front-end = model-test unit-tests front-end
+CI_STEPS_front-end = model-test unit-tests preset-bench front-end
 CI_STEPS_gates = lp-gate-check-each
 CI_STEPS = $(foreach chain,$(CI_CHAINS),$(CI_STEPS_$(chain)))
 
@@ -113,7 +113,7 @@ signoff-layout: final
 # square_b/square_b.mk) comes last.
 # The project's own checks follow the whole run, which writes the parasitics that the clock
 # report reads, and every one of them runs even after a failure.
-FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report
+FINAL_CHECKS = scan-shift x-check x-check-netlist cell-report clock-report unit-tests preset-bench
 
 signoff: final
 	@status=0; \
