@@ -114,7 +114,9 @@ Targets
        ECO and ``function-checks`` on the functional ECO
 
 ``signoff/fde_eco.toml`` is the production revision's sign-off
-configuration. It includes the locked limits, takes the production
+configuration. It includes the production revision's locked limits
+(``signoff/fde_eco.limits.toml``: the base's, with a max transition of 75 ps
+and a hold uncertainty of 10 ps for every clock and mode), takes the production
 constraints as its modes, names the patched RTL and testbench as its design
 (``build/production/design.json``), takes the patched RTL synthesized as the
 base is for its equivalence check, and compares the functional ECO's layout
