@@ -26,6 +26,9 @@ export FDE_SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R B
 # the base's BUFx8 feed.
 export PRE_CTS_TCL = $(FDE_FLOW)/gated_macro_clocks.tcl
 export FDE_MACRO_GATE = ICGx8DC_ASAP7_75t_R
+# The gates of each branch hang from one buffer a level up: four gates on the input net of one
+# branch buffer took its far loads to 94 ps.
+export FDE_GATE_FEED = BUFx12f_ASAP7_75t_L
 
 # ROUTING
 # With the stepping's clock gates and spare cells, the fifth of each layer's tracks that the base

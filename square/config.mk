@@ -24,7 +24,10 @@ export FDE_MOUTH_DEPTH = 10.8
 # PINS
 # The data ports' registers are set beside their pins before design repair.
 export PRE_IO_PLACEMENT_TCL = $(FDE_SQUARE)/pins.tcl
-export PRE_RESIZE_TCL = $(FDE_SQUARE)/port_registers.tcl
+export PRE_RESIZE_TCL = $(FDE_SQUARE)/pre_resize.tcl
+# Each output that logic drives after the port-register step gets a buffer beside its pin
+# (port_buffers.tcl): sign-off wants a buffer between logic and every port.
+export FDE_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 
 # SPARE CELLS
 # 8 by 8 groups over the square, 832 cells.

@@ -16,7 +16,7 @@ SQUARE_DESIGN := $(SQUARE)/design.json
 SQUARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SQUARE) FLOW_VARIANT=$(SQUARE_VARIANT) \
   FLOW_CONFIG=$(CURDIR)/square/config.mk RTL_FILES="$(SQUARE_RTL_FILES)" \
   FUNC_SDC=eco/func.sdc SHIFT_SDC=eco/shift.sdc SYNTH_SDC=constraints/func.sdc \
-  EXTRA_PLACE_HOOKS="lp/flow.sdc flow/spare_cells.tcl square/macros.tcl square/pins.tcl square/port_registers.tcl" \
+  EXTRA_PLACE_HOOKS="lp/flow.sdc flow/spare_cells.tcl square/macros.tcl square/pins.tcl square/port_registers.tcl square/pre_resize.tcl square/port_buffers.tcl" \
   EXTRA_CTS_HOOKS=flow/gated_macro_clocks.tcl
 
 square-sources: $(SQUARE)/sources.done

@@ -27,7 +27,6 @@ export FDE_NORTH_ORIENTATIONS = R0 MY R0 MY R0 MY R0
 # placement once, after the drivers that one size up serves are sized.
 export GPL_KEEP_OVERFLOW = 0
 export PRE_RESIZE_TCL = $(FDE_SQUARE_B)/pre_resize.tcl
-export FDE_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 
 # CLOCK TREE AND POWER RECOVERY
 # After the tree's repair, paths with more than 20 ps of setup slack give it up for smaller

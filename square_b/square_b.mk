@@ -13,7 +13,7 @@ SQUARE_B_CONFIG ?= $(CURDIR)/square_b/config.mk
 SQUARE_B_MAKE = $(MAKE) --no-print-directory BUILD=$(SQUARE_B) FLOW_VARIANT=$(SQUARE_B_VARIANT) \
   FLOW_CONFIG=$(SQUARE_B_CONFIG) SYNTH_NETLIST=$(SQUARE)/synth.v SYNTH_STAGES=$(SQUARE)/synth_stages RTL_FILES="$(SQUARE_RTL_FILES)" \
   FUNC_SDC=eco/func.sdc SHIFT_SDC=eco/shift.sdc SYNTH_SDC=constraints/func.sdc \
-  EXTRA_PLACE_HOOKS="lp/flow.sdc flow/spare_cells.tcl square/macros.tcl square/pins.tcl square/port_registers.tcl square_b/pre_resize.tcl square_b/port_buffers.tcl square_b/drivers.tcl" \
+  EXTRA_PLACE_HOOKS="lp/flow.sdc flow/spare_cells.tcl square/macros.tcl square/pins.tcl square/port_registers.tcl square_b/pre_resize.tcl square/port_buffers.tcl square_b/drivers.tcl" \
   EXTRA_CTS_HOOKS="flow/gated_macro_clocks.tcl square_b/cts_finish.tcl"
 
 square-b-sources: $(SQUARE_B_DESIGN)
