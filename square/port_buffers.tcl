@@ -13,13 +13,18 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL"} continue
   set master [[$driver getInst] getMaster]
   if {[$master isSequential] || [string match BUF* [$master getName]]} continue
+  # The port keeps its net, whose name can be the port's own: the driver and every other pin move
+  # to a new net before the buffer. A port moved to a new net beside an old net of its name read
+  # as a loop around the buffer in sign-off's gate-level run.
   set name "output_port_$added"
   set buffer [odb::dbInst_create $block $port_buffer $name]
-  set port_net [odb::dbNet_create $block "${name}_net"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner_net [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [expr {[[$block getCoreArea] xMin] + [$block getDbUnitsPerMicron]}] [$box yMin]
   $buffer setPlacementStatus PLACED
