@@ -295,8 +295,10 @@ all three ECO scripts time.
   anything else has no table), the inverted write strobe by a table over
   ``apb_write``, the response by name (the D pin of ``ready_register``).
   Of the nets that compute a term, one without wire above M4 is taken, then
-  one whose driver is not of a fractional drive strength (an INVxp33 took a
-  new branch to 142 ps), then the one nearest the cut point; where none has
+  one whose driver is stronger than x1 and whose transition is within
+  ``METAL_SLEW_AIM_PS`` before the change (an INVxp33 took a new branch to
+  142 ps, an OAI21x1 a 13 um branch to 77 ps), then the one nearest the cut
+  point; where none has
   no wire above M4, the complement through a spare inverter. A net farther
   than ``METAL_TAP_UM`` from the cut point is reached through a spare buffer
   beside its nearest pin, or a spare inverter where the complement is taken.
@@ -335,6 +337,9 @@ dont_touch again on every spare, tie cell and tie net.
    * - ``METAL_REPEAT_UM``
      - 30 um
      - longest wire from one spare repeater to the next
+   * - ``METAL_SLEW_AIM_PS``
+     - 50 ps
+     - transition before the change above which a tapped net is passed over
    * - ``METAL_ID_OLD``, ``METAL_ID_NEW``
      - 0x46444532, 0x46444533
      - the ID words; a bit may only be set

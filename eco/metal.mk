@@ -61,17 +61,20 @@ METAL_SCRIPTS := eco/metal.tcl eco/logic.tcl eco/modes.tcl
 # SETTINGS
 # Wires stay on M4 and below, so that the masks from V4 up are the stepping's. A net that the
 # change taps farther than 20 um from its new gate is reached through a spare buffer, and a spare
-# buffer's wire gets another one every 30 um on the way. The ID words are those of the interface
-# note's revision table.
+# buffer's wire gets another one every 30 um on the way. A tapped net whose transition is over
+# 50 ps before the change is passed over where another one computes the term. The ID words are
+# those of the interface note's revision table.
 METAL_TOP_LAYER ?= M4
 METAL_TAP_UM ?= 20
 METAL_REPEAT_UM ?= 30
+METAL_SLEW_AIM_PS ?= 50
 METAL_ID_OLD ?= 0x46444532
 METAL_ID_NEW ?= 0x46444533
 
 METAL_ENVIRONMENT = $(ECO_ENVIRONMENT) METAL_START_DB=$(METAL_START_DB) \
   METAL_RESULTS=$(METAL_FLOW_RESULTS) METAL_REPORTS=$(METAL_FLOW_REPORTS) \
   METAL_TOP_LAYER=$(METAL_TOP_LAYER) METAL_TAP_UM=$(METAL_TAP_UM) METAL_REPEAT_UM=$(METAL_REPEAT_UM) \
+  METAL_SLEW_AIM_PS=$(METAL_SLEW_AIM_PS) \
   METAL_ID_OLD=$(METAL_ID_OLD) METAL_ID_NEW=$(METAL_ID_NEW)
 
 include tools/metal.mk

@@ -134,12 +134,25 @@ proc net_distance {net point} {
 }
 
 # Of nets that carry the same value, the nearest to a point whose wires stay below the frozen
-# layers, since a net that gains a pin is routed again whole, and whose driver is not one of the
-# kit's fractional drive strengths, which a new branch takes over the slew limit; failing that,
-# the nearest.
+# layers, since a net that gains a pin is routed again whole, and whose driver is stronger than x1
+# and whose transition is within METAL_SLEW_AIM_PS now, since a new branch of 10 to 20 um takes
+# such a net over the slew limit; failing that, the nearest.
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value > $worst} { set worst $value }
+    }
+  }
+  return $worst
+}
+
+proc slow_net {net} { expr {[net_slew $net] > $::env(METAL_SLEW_AIM_PS)} }
+
 proc weak_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [regexp {xp[0-9]+_} [[[$iterm getInst] getMaster] getName]] }
+    if {[$iterm isOutputSignal]} { return [regexp {x(p[0-9]+|1)_} [[[$iterm getInst] getMaster] getName]] }
   }
   return 0
 }
@@ -147,7 +160,7 @@ proc weak_driver {net} {
 proc nearest_net {nets point} {
   set best ""
   foreach net $nets {
-    set key [list [reaches_frozen $net] [weak_driver $net] [net_distance $net $point]]
+    set key [list [reaches_frozen $net] [expr {[weak_driver $net] || [slow_net $net]}] [net_distance $net $point]]
     if {$best eq "" || [before $key $best_key]} {
       set best $net
       set best_key $key
@@ -284,6 +297,16 @@ proc take_spare {master point} {
   }
   lappend ::used $best
   return $best
+}
+
+# The way from a point to the nearest free spare of a master.
+proc spare_gap {master point} {
+  set gap 1e12
+  foreach inst $::spares {
+    if {[[$inst getMaster] getName] ne $master || ![free_spare $inst]} continue
+    set gap [expr {min($gap, [distance [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] $point])}]
+  }
+  return $gap
 }
 
 proc new_net {name} {
@@ -475,16 +498,33 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set cut [cut_pin $target]
   if {[reaches_frozen [$cut getNet]]} { puts "METAL warning: the next state of [$target getName] is cut on [[$cut getNet] getName], which reaches the frozen layers" }
   set point [pin_point $cut]
+  # A reference net with a weak driver gets a spare buffer beside that driver, so that the new
+  # branch on it is only as long as the way to that spare; the others are reached from their
+  # nearest pin. Of the nets without wire above M4, the one with the shortest such branch is taken.
   set best ""
   foreach reference_bit $reference_bits {
     set reference [cut_pin [register "^u_regs\\.apb_rdata\\\\\\\[$reference_bit\\\\\\\]"]]
-    set key [list [reaches_frozen [$reference getNet]] [distance [pin_point $reference] $point]]
+    set net [$reference getNet]
+    set weak [expr {[weak_driver $net] || [slow_net $net]}]
+    if {$weak} {
+      set reach [spare_gap BUFx2_ASAP7_75t_R [pin_point [driver $net]]]
+    } else {
+      set reach [distance [pin_point $reference] $point]
+    }
+    set key [list [reaches_frozen $net] $reach]
     if {$best eq "" || [before $key $best_key]} {
       set best $reference
       set best_key $key
+      set best_weak $weak
     }
   }
-  set reference [tap [$best getNet] $point metal_id_${bit}_reference]
+  if {$best_weak} {
+    set net [$best getNet]
+    set tapped [spare_gate BUFx2_ASAP7_75t_R [pin_point [driver $net]] metal_id_${bit}_reference_tap [list A $net]]
+    set reference [repeat $tapped $point metal_id_${bit}_reference]
+  } else {
+    set reference [tap [$best getNet] $point metal_id_${bit}_reference]
+  }
   puts "METAL term ID reference: [$reference getName] ([[$best getInst] getName]/[[$best getMTerm] getName])"
   set not_a3 [address_term {!$a3} $point metal_id_${bit}_not_a3]
   set o45 [address_term {$a4 || $a5} $point metal_id_${bit}_o45 {!$a3 && !($a4 && $a5) && !($a6 || $a7 || $a8 || $a9 || $a10 || $a11)}]
