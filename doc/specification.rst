@@ -25,10 +25,14 @@ dadaffc, with the outline unchanged. One change followed, in commit 7c53a55:
 the review of the deadline rule (design review, D1) showed that a packet's
 last P0W can run after its C2, so ``coef_ready`` now waits until every
 spectrum buffer is free instead of until every C2 has read the store. The
-layouts of both revisions are built from the RTL of commit 7c53a55, which no
-later commit changes. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, and the production revision's functional
-change is a patch applied to a copy (production ECO).
+status crossing was then repaired in commits b63b453 and 09ffc10 (design
+review, C1 to C3), and every layout is built from the RTL of commit 09ffc10.
+Layout figures in this note name the run that made them, and those of the
+layouts now built are in the README's table of targets and in
+runs/signoff.csv.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the production revision's functional change is a patch
+applied to a copy (production ECO).
 
 Throughput
 ----------
@@ -805,7 +809,9 @@ In the clock tree each new gate takes the place of its macro's feed buffer
 (Clock tree): it stands beside the branch buffer nearest the macro and drives
 the wire up the channel to the pin buffers, so the macro pins stay as many
 stages from the root as the registers, and within the 0 to 40 ps window
-after them. Spare cells, 60 groups of twelve gates and flops with a tie cell
+after them. The gates of one branch take their clock from a BUFx12f of their
+own, one level up, since a gate's clock pin loads a net several times as much
+as a buffer does (four on one branch buffer's input net reached 96.8 ps). Spare cells, 60 groups of twelve gates and flops with a tie cell
 (720 cells and 60 tie cells, about 1.2% of the 59,956 synthesized cells), are laid in after
 global placement for later metal-only changes.
 
@@ -850,16 +856,20 @@ disconnected from their tie cells and wired to the register slave's nets:
 - ``ID`` bit 0: the next state of a read data bit that reads 1 in the old ID
   is, at word 0, "read access, no reset"; at the status words one of a3, a4
   and a5 is 1, and at word 1 and the unmapped words it is 0. The new term is
-  that next state * not(a3) * not(a4 + a5). Three spares near the bit's
-  register and two spare buffers that carry the decode's nets over 30 um
-  make it.
+  that next state * not(a3) * not(a4 + a5). Spares near the bit's register
+  make it, and spare buffers carry the reference and the decode's nets to
+  them.
 
 Every new wire lies on M4 or below, so that the masks from V4 up, the base
 layers and the fill stay as released, and a respin replaces only the masks
 of M1 to M4 and V0 to V3. The script takes the nearest spare of each kind,
 takes decode nets without wire above M4 where the decode has them (a net that
-gains a pin is routed again whole), and reaches a net farther than 20 um
-through a spare buffer rather than load the decode's own driver. The script
+gains a pin is routed again whole), passes over nets with a driver of x1 or
+below or over 50 ps before the change, and reaches a net farther than 20 um
+through a spare buffer rather than load the decode's own driver. A wire from a
+spare to a point farther than 30 um gets spare repeaters on the way, since
+where the stepping's layout puts the decode far from the registers a single
+spare BUFx2 left 271 ps of transition. The script
 fails if a needed term cannot be found in the decode. Sign-off's ``frozen``
 check compares the result with the stepping's released layout, and an own
 proof (``make metal-scope``) shows that only the error register and ``ID`` bit

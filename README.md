@@ -58,8 +58,8 @@ figures are estimates.
 The size target of about 50,000 cells is the requirements' estimate, and the
 locked limit is a ceiling. The two radix-2^2 transforms take about 42,000
 cells (specification, Planned size), and nothing was padded or cut to move
-the count. Every layout is built from the RTL of commit 7c53a55, which no
-later commit changes.
+the count. Every layout is built from the RTL of commit 09ffc10, whose last
+change repaired the status crossing (runs/status_crossing.rst).
 
 ## Current release
 
@@ -131,7 +131,7 @@ the machine (runs/release_1_6.rst).
 | speed grade | its synthesis and placement, the floorplan check, its pins and outline against the base's placed DEF, the cell report, `signoff run signoff/fde_1250.toml --early` on its placed DEF, its equivalence proof and its bench |
 | low-power stepping | the same steps on its own layout, and the locked production bench on its RTL |
 | square derivative | its synthesis and placement, the floorplan check (two rows, pins on the west edge, 1:1), the cell report, `signoff run signoff/fde_square.toml --early` on its placed DEF and its equivalence proof (its bench is the metal revision's, run in the base chain), then the same five steps for revision B on its own placement |
-| front end | the model's tests, the schedule search's tests, and `signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants` |
+| front end | the model's tests, the schedule search's tests, the unit tests of the register block and the status crossing (`make unit-tests`), the bench's `reset_apb` run with the long `preset_n` holds of `tb/preset_hold.patch` (`make preset-bench`, since the bench is locked), and `signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants` |
 | gates | the stepping's cut-enable check for each gate |
 
 `make signoff` builds every level below in turn and runs its sign-off and our
@@ -140,7 +140,7 @@ own checks. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
 
 | level | build | sign-off | own checks |
 |---|---|---|---|
-| base | synthesis to GDS | `signoff run signoff/fde.toml` | floorplan, scan shift through every chain, four-state checks after reset on RTL and netlist, cell shares and outline, clock latency |
+| base | synthesis to GDS | `signoff run signoff/fde.toml` | floorplan, scan shift through every chain, four-state checks after reset on RTL and netlist, cell shares and outline, clock latency, the unit tests and the long `preset_n` holds |
 | production | timing ECO on the routed base, patched RTL and bench, functional ECO on the timing ECO's database | `make signoff-eco`, the whole `signoff run signoff/fde_eco.toml` on the functional ECO's layout | timing ECO's equivalence with the base, its cells moved, macros and grid, then the functional ECO's scope proof, cells moved, macros and grid unchanged, cell report, clock report, scan shift, four-state checks |
 | speed grade | patched RTL to GDS | `make signoff-grade`, the whole `signoff run signoff/fde_1250.toml` with the patched bench at 0.8 ns | pins and outline against the base layout, floorplan, scan shift, four-state checks, cell report, clock report |
 | low-power stepping | its RTL to GDS | `make signoff-lp`, the whole `signoff run signoff/fde_lp.toml` with the locked production bench | floorplan, scan shift, four-state checks, cell report, clock report, power by kind and unit |
