@@ -9,19 +9,19 @@ fde,bench_idle_hold_cycles,0
 fde,bench_last_beat_wait_cycles,0
 fde,bench_latency_cycles,4164
 fde,bench_periodic_hold_cycles,0
-fde,cell_area_um2,11422.7
+fde,cell_area_um2,11231.1
 fde,core_area_um2,39651.2
 fde,die_area_um2,40800.8
 fde,excepted_endpoints,1308
 fde,exceptions,16
-fde,hold_slack_ns,0.005529
+fde,hold_slack_ns,0.001743
 fde,max_delays_ns,15.8888
 fde,period_ns,0.8888
-fde,power_mw,130.841
-fde,setup_slack_ns,0.035384
-fde,synth_cells,60228
-fde,timed_endpoints,52002
-fde,wire_length_um,392114
+fde,power_mw,130.455
+fde,setup_slack_ns,0.029433
+fde,synth_cells,59452
+fde,timed_endpoints,52018
+fde,wire_length_um,374572
 fde_1250,bench_boundary_cost_cycles,2445
 fde_1250,bench_boundary_cost_cycles_2618,2095
 fde_1250,bench_boundary_cost_cycles_3000,1437
@@ -32,19 +32,19 @@ fde_1250,bench_idle_hold_cycles,0
 fde_1250,bench_last_beat_wait_cycles,0
 fde_1250,bench_latency_cycles,4164
 fde_1250,bench_periodic_hold_cycles,0
-fde_1250,cell_area_um2,12156.6
+fde_1250,cell_area_um2,12144.6
 fde_1250,core_area_um2,39651.2
 fde_1250,die_area_um2,40800.8
 fde_1250,excepted_endpoints,1308
 fde_1250,exceptions,16
-fde_1250,hold_slack_ns,0.007658
+fde_1250,hold_slack_ns,0.008788
 fde_1250,max_delays_ns,15.8
 fde_1250,period_ns,0.8
-fde_1250,power_mw,143.162
-fde_1250,setup_slack_ns,0.025251
-fde_1250,synth_cells,60095
-fde_1250,timed_endpoints,52002
-fde_1250,wire_length_um,394788
+fde_1250,power_mw,142.935
+fde_1250,setup_slack_ns,0.024448
+fde_1250,synth_cells,59715
+fde_1250,timed_endpoints,52018
+fde_1250,wire_length_um,389555
 fde_eco,bench_boundary_cost_cycles,2445
 fde_eco,bench_boundary_cost_cycles_2618,2095
 fde_eco,bench_boundary_cost_cycles_3000,1437
@@ -55,19 +55,19 @@ fde_eco,bench_idle_hold_cycles,0
 fde_eco,bench_last_beat_wait_cycles,0
 fde_eco,bench_latency_cycles,4164
 fde_eco,bench_periodic_hold_cycles,0
-fde_eco,cell_area_um2,11424.6
+fde_eco,cell_area_um2,11231.7
 fde_eco,core_area_um2,39651.2
 fde_eco,die_area_um2,40800.8
 fde_eco,excepted_endpoints,1308
 fde_eco,exceptions,16
-fde_eco,hold_slack_ns,0.004515
+fde_eco,hold_slack_ns,0.003183
 fde_eco,max_delays_ns,15.8888
 fde_eco,period_ns,0.8888
-fde_eco,power_mw,130.845
-fde_eco,setup_slack_ns,0.035372
-fde_eco,synth_cells,59784
-fde_eco,timed_endpoints,52002
-fde_eco,wire_length_um,392122
+fde_eco,power_mw,130.456
+fde_eco,setup_slack_ns,0.029433
+fde_eco,synth_cells,59251
+fde_eco,timed_endpoints,52018
+fde_eco,wire_length_um,374620
 fde_lp,bench_boundary_cost_cycles,2445
 fde_lp,bench_boundary_cost_cycles_2618,2095
 fde_lp,bench_boundary_cost_cycles_3000,1437
