@@ -576,32 +576,32 @@ the pin.
      - pin capacitance
    * - ``clk``
      - 888.8 ps
-     - 225 to 306 ps
-     - 136 to 182 ps
-     - 270 ps, 158 ps
-     - 74 ps
-     - 14.4 fF
+     - 289 to 316 ps
+     - 174 to 193 ps
+     - 285 ps, 173 ps
+     - not read
+     - not read
    * - ``pclk``
      - 5 ns
-     - 124 to 134 ps
-     - 83 to 89 ps
-     - 153 ps, 96 ps
-     - 86 ps
-     - 10.4 fF
+     - 170 to 173 ps
+     - 102 to 106 ps
+     - 160 ps, 98 ps
+     - not read
+     - not read
    * - ``clk``, speed grade
      - 800 ps
-     - 275 to 337 ps
-     - 168 to 216 ps
-     - 294 ps, 178 ps
-     - 73 ps
-     - 4.2 fF
+     - 307 to 326 ps
+     - 183 to 200 ps
+     - 290 ps, 175 ps
+     - not read
+     - not read
    * - ``pclk``, speed grade
      - 5 ns
-     - 155 to 169 ps
-     - 97 to 106 ps
-     - 176 ps, 107 ps
-     - 62 ps
-     - 10.1 fF
+     - 169 to 173 ps
+     - 103 to 107 ps
+     - 160 ps, 98 ps
+     - not read
+     - not read
    * - ``clk``, low-power stepping
      - 888.8 ps
      - 282 to 325 ps
@@ -645,12 +645,13 @@ the pin.
      - not read
      - not read
 
-The stepping's and the derivative's insertion figures are the clock report's
-register latencies (``make lp-clocks``, ``make square-clocks`` and ``make
-square-b-clocks``, on the
-sign-off parasitics of each); their mean arrival, pin transition and pin
-capacitance were not read from their sign-off runs, and their timing models
-carry their own insertion.
+Every insertion figure is the clock report's register latencies on the
+sign-off parasitics of the layouts built from the repaired RTL (``make
+clock-report``, ``make grade-clocks``, ``make lp-clocks``, ``make
+square-clocks`` and ``make square-b-clocks``), and the base's and the speed
+grade's mean arrivals are their sign-off's. The pin transition and pin
+capacitance were not read on these layouts, and the timing models carry
+their own insertion.
 
 Estimator and spine
 -------------------

@@ -61,32 +61,41 @@ cells (specification, Planned size), and nothing was padded or cut to move
 the count. Every layout is built from the RTL of commit 09ffc10, whose last
 change repaired the status crossing (runs/status_crossing.rst).
 
-## Current release
+## Current state
 
-Release 1.6 is commit 53014ee (runs/release_1_6.rst). It adds revision B of
-the square derivative to the six levels of release 1.5. `make signoff
-SIGNOFF_FLAGS=--release` ran once on a clean checkout of that commit and gave
-SIGNOFF PASS for `fde`, `fde_eco`, `fde_1250`, `fde_lp`, `fde_lp_metal` and
-`fde_square` at release 1.5's figures and for `fde_square_b`, with every own
-check passing. The hand-off views of all seven were built and checked, and
-`signoff/pending` is empty. Earlier releases and each weak point in full are
-in the [release notes](doc/release_notes.rst).
+Every level was built again from the repaired RTL of commit 09ffc10 and
+signed off on clean checkouts (runs/status_crossing.rst): the base, the
+production revision and the speed grade by `make signoff` at 149ca23, which
+ended with SIGNOFF PASS `fde`, `fde_eco` and `fde_1250` and every own check
+passing; the low-power stepping, its metal revision, the square derivative
+and its revision B by `make signoff-lp signoff-metal signoff-square
+signoff-square-b` at 858b145, RESULT_LATER. No commit between the two
+changes an input of the first three levels. The production revision is now
+signed off under its own locked limits (`signoff/fde_eco.limits.toml`).
+`signoff/pending` is empty. The hand-off views of these layouts were not
+built or checked, and no release was made from them.
 
-Open at this release:
+Release 1.6 is commit 53014ee (runs/release_1_6.rst), the last release. Its
+layouts carry the two status crossing faults (design review, C1 and C2).
+Earlier releases and their weak points are in the [release
+notes](doc/release_notes.rst).
+
+Open now:
 
 - eight mutant survivors, bench phases sampled rather than swept, and the
   `CLEAR` meet checked on `ERROR_C1` alone (testbench notes)
-- speed grade at +7.7 ps of hold at FF and 70.7 ps of 75 ps transition
-- low-power stepping at 42.4 ps of register skew against 44.4 ps, and its
-  open-gate equivalence proved through synthesized netlists (design review, L4)
-- metal revision with two tapped nets at 72.8 ps and 69.7 ps of 75 ps
-  transition (design review, M1)
-- square derivative at 29.2 ps of register skew against the aim of 25 ps,
-  0.72 mW of power margin, unregistered handshake ports at +49.5 ps (design
-  review, Q3), and -137.0 ps of placed timing before the tree step's repair
-- revision B at +11.0 ps of setup at global routing (+21.0 ps at sign-off),
-  shift-mode hold not read before sign-off, and a power recovery step that
-  changed no cell (design review, V1, V2 and V6)
+- a `CLEAR` that completes up to two `pclk` edges after an earlier one is
+  sent is merged with it even where that one has acted (design review, C4);
+  the interface note states it, and no test covers it
+- base at +1.7 ps of hold at FF, and the production revision at +3.2 ps
+- the bench itself is locked, so the long `preset_n` holds run on a patched
+  copy (`make preset-bench`), on the base's RTL alone
+- low-power stepping's open-gate equivalence proved through synthesized
+  netlists (design review, L4)
+- square derivative's unregistered handshake ports (design review, Q3)
+- revision B's shift-mode hold not read before sign-off, and a power
+  recovery step whose margin handling was not confirmed (design review, V1,
+  V2 and V6)
 
 ## Layout of the repository
 
@@ -122,8 +131,8 @@ several chains read, and fails when a patch does not apply. The other steps
 run in six chains side by side, each on twelve cores given by `taskset`, and
 on a machine with fewer cores it stops at once. It prints each step's log in
 order and ends with a line `ci: N passed, N failed`. On a clean clone with an
-empty HOME it took 924 s for 36 steps beside the release's sign-off run on
-the machine (runs/release_1_6.rst).
+empty HOME it took 825 s for 38 steps at commit 858b145, beside a sign-off
+run on the machine.
 
 | chain | steps |
 |---|---|
