@@ -109,7 +109,7 @@ grade-x-check: $(PRODUCTION)/sources.done
 grade-clocks:
 	$(GRADE_MAKE) clock-report CLOCK_DEF=$(GRADE_FINAL_DEF) CLOCK_PARASITICS=$(GRADE_PARASITICS)
 
-signoff-grade: grade-final $(GRADE_DESIGN)
+signoff-grade: grade-final $(GRADE_DESIGN) $(FINAL_DEF)
 	@status=0; \
 	signoff run signoff/fde_1250.toml $(SIGNOFF_FLAGS) --out build/signoff/grade || status=1; \
 	for check in $(GRADE_FINAL_CHECKS); do \

@@ -204,7 +204,7 @@ lp-power:
 	python3 scripts/power_breakdown.py $(LP_POWER_FOLDER) signoff/fde_lp.limits.toml "Low-power stepping" > $(LP_POWER_REPORT)
 	grep '^FIGURE' $(LP_POWER_REPORT)
 
-signoff-lp: lp-final $(LP_DESIGN)
+signoff-lp: lp-final $(LP_DESIGN) $(FINAL_DEF)
 	@status=0; \
 	signoff run signoff/fde_lp.toml $(SIGNOFF_FLAGS) --out build/signoff/lp || status=1; \
 	for check in $(LP_FINAL_CHECKS); do \
