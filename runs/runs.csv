@@ -51,6 +51,16 @@ square b trial 13,square_b_layout.rst,global route and routed power,flow at glob
 square b final layout 2,square_b_layout.rst,GDS and whole sign-off: SIGNOFF PASS; clock report missed the SRAM window by 45.5 ps,sign-off (production constraints),+27.5,0,,+9.7,0,0,59.34,11401,,,24.4 (clock report),315.9 (clock report),
 square b final layout 3,square_b_layout.rst,GDS and whole sign-off: SIGNOFF FAIL on goals (cell area 11661 against 11600),sign-off (production constraints),+37.4,0,+25.1,+9.6,0,0,,11661,1.50,13.54,27.6 (clock report),322.2 (clock report),1.00 (sign-off)
 square b final layout 4,square_b_layout.rst,GDS and partial sign-off; clock report missed the SRAM window by 26.2 ps,clock report on sign-off parasitics,,,,,0,,,,,,26.5 (clock report),316.6 (clock report),
-square b final layout 5,square_b_layout.rst,GDS and whole sign-off: 28 checks pass; goals failed only on its pending row, then removed,sign-off (production constraints),+21.0,0,+23.1,+9.5,0,0,59.30,11384,2.36,15.20,19.0 (clock report),309.8 (clock report),1.00 (sign-off)
+square b final layout 5,square_b_layout.rst,"GDS and whole sign-off: 28 checks pass; goals failed only on its pending row, then removed",sign-off (production constraints),+21.0,0,+23.1,+9.5,0,0,59.30,11384,2.36,15.20,19.0 (clock report),309.8 (clock report),1.00 (sign-off)
 release 1.6 first run at fd98609,release_1_6.rst,whole sign-off of seven levels: revision B failed frozen (the square's placed DEF not built on a clean checkout); every other check passed,sign-off (production constraints),,,,,,,,,,,,,
 release 1.6 revision B clean checkout,release_1_6.rst,GDS and whole sign-off: SIGNOFF PASS with release bars,sign-off (production constraints),+21.0,0,+23.1,+9.5 (shift +9.5),0,0,59.30,11384,2.36,15.20,19.0 (clock report),309.8 (clock report),1.00 (sign-off)
+crossing repair base layout 1 (b63b453),status_crossing.rst,GDS and whole sign-off: failed electrical (spec_valid met an AND2 with no buffer),sign-off,+28.2,0,+25.3,+11.8,0,0,,11325,,,,,
+crossing repair base (149ca23),status_crossing.rst,GDS and whole sign-off on a clean checkout: SIGNOFF PASS,sign-off,+29.4,0,+19.3,+1.7,0,0,58.97,11231,2.28,10.33,26.7 (clock report),315.7 (clock report),1.14 (sign-off)
+crossing repair production (149ca23),status_crossing.rst,timing and functional ECO on the new base; whole sign-off under the production limits: SIGNOFF PASS,sign-off (production constraints),+29.4,0,+19.4,+3.2,0,0,58.97,11232,2.28,10.33,26.7 (clock report),315.7 (clock report),1.14 (sign-off)
+crossing repair speed grade (149ca23),status_crossing.rst,GDS and whole sign-off on a clean checkout: SIGNOFF PASS,sign-off (0.8 ns),+24.4,0,+24.9,+8.8,0,0,61.28,12145,2.50,15.05,18.8 (clock report),326.2 (clock report),1.25 (sign-off)
+crossing repair metal ECO rounds 1 to 4 (stepping layout 1),status_crossing.rst,metal ECO stopped on slew misses (15; then 5; 2; 4),metal ECO's own checks,,,,,,0,,,,,,,
+crossing repair metal ECO round 5 (stepping layout 1),status_crossing.rst,metal ECO routed with no miss (30 spares; 745 um),metal ECO's own checks,+25.4,,,+7.2,,0,,,,,,,
+crossing repair stepping layout 1 (7a09cc8),status_crossing.rst,GDS; slack and electrical: 14 clock pins over 75 ps (96.8 ps),sign-off --only,,,,,,,,,,,,,
+crossing repair square layout 1 (7a09cc8),status_crossing.rst,GDS; electrical failed port_buffers (soft_data[23] [27] [29]),sign-off --only,,,,,,,,,,,,,
+crossing repair square layout 2 (b675256),status_crossing.rst,GDS; power failed: soft_data[3] read as a loop around its new port buffer,sign-off --only,,,,,,,,,,,,,
+crossing repair square layout 3 (e8a3055),status_crossing.rst,GDS; equiv electrical slack power and clocks passed (108.83 mW),sign-off --only,+28.0,,,+2.0,,,,,,,,,

@@ -113,3 +113,13 @@ were signed off.
   released square, but not these three. Revision B already had a step that
   puts a buffer beside the pin of every output that logic drives; the square
   now runs it too (six buffers in the next layout).
+- ``make signoff-lp`` alone on a clean checkout failed one check, every
+  other passing::
+
+      ERROR frozen       0 of 1 items passed, 0 s
+              error run: frozen.start: there is no file build/fde/final.def
+
+  The stepping's and the speed grade's frozen checks read the base's final
+  DEF, which only a whole ``make signoff`` had built before them. Both
+  targets now build it (commit 0c28278), and the stepping's sign-off ran
+  again with the base built.
