@@ -47,7 +47,7 @@ are the same (the locked production bench passes on it with the same cycle
 figures). The outline and every pin are the same too, so it drops into the
 production revision's slot. What differs:
 
-- power: 107.2 mW on the workload against 130.8 mW (sign-off of each, TT,
+- power: 107.4 mW on the workload against 130.5 mW (sign-off of each, TT,
   estimate), since each macro port's clock is gated by its enable
   (specification, Low-power stepping). The static drop follows the lower
   power; its figure is in the stepping's sign-off run.
@@ -253,8 +253,8 @@ above. What differs is inside the block:
 - timing views: the revision has its own placement, tree, netlist, SPEF and
   timing models (``make handoff REVISION=square_b``), and a chip must take
   them in place of the square's;
-- power: the workload read 105.32 mW (final layout 5 of the run record)
-  against the square's 109.28 mW, so a chip's power and drop budgets may keep
+- power: the workload read 106.39 mW against the square's 108.83 mW
+  (sign-off of the layouts built from the repaired RTL), so a chip's power and drop budgets may keep
   the square's figures;
 - clock: the insertion and skew are the revision's own (table under Clocks and
   resets);
@@ -604,43 +604,43 @@ the pin.
      - not read
    * - ``clk``, low-power stepping
      - 888.8 ps
-     - 282 to 325 ps
-     - 167 to 201 ps
+     - 283 to 310 ps
+     - 169 to 183 ps
      - not read
      - not read
      - not read
    * - ``pclk``, low-power stepping
      - 5 ns
-     - 185 to 189 ps
-     - 112 to 115 ps
+     - 218 to 220 ps
+     - 130 to 133 ps
      - not read
      - not read
      - not read
    * - ``clk``, square derivative
      - 888.8 ps
-     - 271 to 300 ps
-     - 157 to 174 ps
+     - 302 to 325 ps
+     - 178 to 195 ps
      - not read
      - not read
      - not read
    * - ``pclk``, square derivative
      - 5 ns
-     - 131 to 134 ps
-     - 80 to 83 ps
+     - 124 to 129 ps
+     - 76 to 79 ps
      - not read
      - not read
      - not read
    * - ``clk``, square derivative, revision B
      - 888.8 ps
-     - 291 to 310 ps
-     - 167 to 189 ps
+     - 312 to 333 ps
+     - 188 to 206 ps
      - not read
      - not read
      - not read
    * - ``pclk``, square derivative, revision B
      - 5 ns
-     - 108 to 110 ps
-     - 65 to 66 ps
+     - 102 to 105 ps
+     - 60 to 62 ps
      - not read
      - not read
      - not read

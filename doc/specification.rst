@@ -849,8 +849,8 @@ disconnected from their tie cells and wired to the register slave's nets:
 - Error: the response's next state R (that of ``ready_register``), the
   inverted write strobe and the address decode give
   R * W * not(word 1), where word 1 is a2 with a3 to a11 at 0. The old next
-  state already holds every unmapped word, so the mapped words decide. Six
-  spares of the group nearest the error register make it and join it to the
+  state already holds every unmapped word, so the mapped words decide. Spares
+  of the group nearest the error register make it and join it to the
   old next state through an OAI22 whose lower inputs take the old next state
   inverted.
 - ``ID`` bit 0: the next state of a read data bit that reads 1 in the old ID

@@ -64,3 +64,7 @@ crossing repair stepping layout 1 (7a09cc8),status_crossing.rst,GDS; slack and e
 crossing repair square layout 1 (7a09cc8),status_crossing.rst,GDS; electrical failed port_buffers (soft_data[23] [27] [29]),sign-off --only,,,,,,,,,,,,,
 crossing repair square layout 2 (b675256),status_crossing.rst,GDS; power failed: soft_data[3] read as a loop around its new port buffer,sign-off --only,,,,,,,,,,,,,
 crossing repair square layout 3 (e8a3055),status_crossing.rst,GDS; equiv electrical slack power and clocks passed (108.83 mW),sign-off --only,+28.0,,,+2.0,,,,,,,,,
+crossing repair stepping (858b145),status_crossing.rst,GDS and whole sign-off on a clean checkout: 28 checks passed; frozen could not run (no base DEF); run again with the base built,sign-off (production constraints),+25.6,0,+23.5,+8.0,0,0,61.24,12130,2.45,13.93,27.0 (clock report),310.1 (clock report),1.07 (sign-off)
+crossing repair metal revision (858b145),status_crossing.rst,metal ECO on the new stepping and whole sign-off on a clean checkout: SIGNOFF PASS,sign-off (production constraints),+25.6,0,+23.5,+5.2,0,0,61.24,12130,2.45,13.93,27.0 (clock report),310.1 (clock report),1.07 (sign-off)
+crossing repair square (858b145),status_crossing.rst,GDS and whole sign-off on a clean checkout: SIGNOFF PASS,sign-off (production constraints),+28.0,0,+24.3,+8.5,0,0,61.11,12104,2.44,13.87,23.8 (clock report),325.4 (clock report),1.02 (sign-off)
+crossing repair square revision B (858b145),status_crossing.rst,GDS and whole sign-off on a clean checkout: SIGNOFF PASS,sign-off (production constraints),+24.5,0,+22.0,+8.8,0,0,59.37,11411,2.09,20.77,21.0 (clock report),333.4 (clock report),1.01 (sign-off)

@@ -78,19 +78,19 @@ fde_lp,bench_idle_hold_cycles,0
 fde_lp,bench_last_beat_wait_cycles,0
 fde_lp,bench_latency_cycles,4164
 fde_lp,bench_periodic_hold_cycles,0
-fde_lp,cell_area_um2,12290.8
+fde_lp,cell_area_um2,12130.1
 fde_lp,core_area_um2,39651.2
 fde_lp,die_area_um2,40800.8
 fde_lp,excepted_endpoints,1308
 fde_lp,exceptions,16
-fde_lp,hold_slack_ns,0.007667
+fde_lp,hold_slack_ns,0.007973
 fde_lp,max_delays_ns,15.8888
 fde_lp,period_ns,0.8888
-fde_lp,power_mw,107.189
-fde_lp,setup_slack_ns,0.031315
-fde_lp,synth_cells,59956
-fde_lp,timed_endpoints,52032
-fde_lp,wire_length_um,396553
+fde_lp,power_mw,107.428
+fde_lp,setup_slack_ns,0.025601
+fde_lp,synth_cells,59515
+fde_lp,timed_endpoints,52048
+fde_lp,wire_length_um,395706
 fde_lp_metal,bench_boundary_cost_cycles,2445
 fde_lp_metal,bench_boundary_cost_cycles_2618,2095
 fde_lp_metal,bench_boundary_cost_cycles_3000,1437
@@ -101,19 +101,19 @@ fde_lp_metal,bench_idle_hold_cycles,0
 fde_lp_metal,bench_last_beat_wait_cycles,0
 fde_lp_metal,bench_latency_cycles,4164
 fde_lp_metal,bench_periodic_hold_cycles,0
-fde_lp_metal,cell_area_um2,12290.8
+fde_lp_metal,cell_area_um2,12130.1
 fde_lp_metal,core_area_um2,39651.2
 fde_lp_metal,die_area_um2,40800.8
 fde_lp_metal,excepted_endpoints,1308
 fde_lp_metal,exceptions,16
-fde_lp_metal,hold_slack_ns,0.007819
+fde_lp_metal,hold_slack_ns,0.005164
 fde_lp_metal,max_delays_ns,15.8888
 fde_lp_metal,period_ns,0.8888
-fde_lp_metal,power_mw,107.19
-fde_lp_metal,setup_slack_ns,0.031315
-fde_lp_metal,synth_cells,59658
-fde_lp_metal,timed_endpoints,52032
-fde_lp_metal,wire_length_um,396769
+fde_lp_metal,power_mw,107.429
+fde_lp_metal,setup_slack_ns,0.025601
+fde_lp_metal,synth_cells,59967
+fde_lp_metal,timed_endpoints,52048
+fde_lp_metal,wire_length_um,396084
 fde_square,bench_boundary_cost_cycles,2445
 fde_square,bench_boundary_cost_cycles_2618,2095
 fde_square,bench_boundary_cost_cycles_3000,1437
@@ -124,19 +124,19 @@ fde_square,bench_idle_hold_cycles,0
 fde_square,bench_last_beat_wait_cycles,0
 fde_square,bench_latency_cycles,4164
 fde_square,bench_periodic_hold_cycles,0
-fde_square,cell_area_um2,12339.8
+fde_square,cell_area_um2,12104.3
 fde_square,core_area_um2,39704.5
 fde_square,die_area_um2,40787.8
 fde_square,excepted_endpoints,1308
 fde_square,exceptions,16
-fde_square,hold_slack_ns,0.007025
+fde_square,hold_slack_ns,0.00203
 fde_square,max_delays_ns,15.8888
 fde_square,period_ns,0.8888
-fde_square,power_mw,109.283
-fde_square,setup_slack_ns,0.025795
-fde_square,synth_cells,59658
-fde_square,timed_endpoints,52032
-fde_square,wire_length_um,459384
+fde_square,power_mw,108.827
+fde_square,setup_slack_ns,0.027988
+fde_square,synth_cells,59967
+fde_square,timed_endpoints,52048
+fde_square,wire_length_um,433722
 fde_square_b,bench_boundary_cost_cycles,2445
 fde_square_b,bench_boundary_cost_cycles_2618,2095
 fde_square_b,bench_boundary_cost_cycles_3000,1437
@@ -147,16 +147,16 @@ fde_square_b,bench_idle_hold_cycles,0
 fde_square_b,bench_last_beat_wait_cycles,0
 fde_square_b,bench_latency_cycles,4164
 fde_square_b,bench_periodic_hold_cycles,0
-fde_square_b,cell_area_um2,11383.6
+fde_square_b,cell_area_um2,11410.8
 fde_square_b,core_area_um2,39704.5
 fde_square_b,die_area_um2,40787.8
 fde_square_b,excepted_endpoints,1308
 fde_square_b,exceptions,16
-fde_square_b,hold_slack_ns,0.009477
+fde_square_b,hold_slack_ns,0.00882
 fde_square_b,max_delays_ns,15.8888
 fde_square_b,period_ns,0.8888
-fde_square_b,power_mw,105.322
-fde_square_b,setup_slack_ns,0.020984
-fde_square_b,synth_cells,59658
-fde_square_b,timed_endpoints,52032
-fde_square_b,wire_length_um,387556
+fde_square_b,power_mw,106.394
+fde_square_b,setup_slack_ns,0.02449
+fde_square_b,synth_cells,59967
+fde_square_b,timed_endpoints,52048
+fde_square_b,wire_length_um,388661

@@ -123,3 +123,85 @@ were signed off.
   DEF, which only a whole ``make signoff`` had built before them. Both
   targets now build it (commit 0c28278), and the stepping's sign-off ran
   again with the base built.
+
+Results
+-------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 149ca23 built
+and signed off the base, the production revision and the speed grade, each
+with every own check passing, and was then stopped before the stepping,
+whose tree had been found wanting (above). On a clean checkout of 858b145,
+``make signoff-lp signoff-metal signoff-square signoff-square-b`` with the
+same flag built the other four; the stepping's sign-off ran a second time
+in that checkout once the base had been built there. The commits between the two change no input
+of the first three levels, and the base's final DEF and netlist built in the
+second checkout were byte-equal to the first's.
+
+.. code-block:: text
+
+   SIGNOFF PASS fde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fde_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fde_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fde_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fde_lp_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fde_square: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fde_square_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold SS, FF
+     - skew
+     - power
+     - release 1.6: setup, hold FF, power
+   * - base
+     - +29.4 ps
+     - +19.3, +1.7 ps
+     - 26.7 ps
+     - 130.5 mW
+     - +35.4 ps, +5.5 ps, 130.8 mW
+   * - production (10 ps hold uncertainty, 75 ps transition)
+     - +29.4 ps
+     - +19.4, +3.2 ps
+     - 26.7 ps
+     - 130.5 mW
+     - +35.4 ps, +4.6 ps, 130.8 mW
+   * - speed grade (0.8 ns)
+     - +24.4 ps
+     - +24.9, +8.8 ps
+     - 18.8 ps
+     - 142.9 mW
+     - +25.3 ps, +7.7 ps, 143.2 mW
+   * - low-power stepping
+     - +25.6 ps
+     - +23.5, +8.0 ps
+     - 27.0 ps
+     - 107.4 mW
+     - +31.3 ps, +7.7 ps, 107.2 mW
+   * - metal revision
+     - +25.6 ps
+     - +23.5, +5.2 ps
+     - 27.0 ps
+     - 107.4 mW
+     - +31.3 ps, +7.8 ps, 107.2 mW
+   * - square derivative
+     - +28.0 ps
+     - +24.3, +8.5 ps
+     - 23.8 ps
+     - 108.8 mW
+     - +25.8 ps, +9.6 ps, 109.3 mW
+   * - revision B (11,411 um2 of cells)
+     - +24.5 ps
+     - +22.0, +8.8 ps
+     - 21.0 ps
+     - 106.4 mW
+     - +21.0 ps, +9.5 ps, 105.3 mW
+
+The base's hold at FF (+1.7 ps, on ``spec_data[17]`` into its input register)
+is the thinnest figure, and the production ECO's hold repair took it to
++3.2 ps under the 10 ps uncertainty. Revision B keeps its goals with less
+room than before: 106.4 mW against 107 mW and 11,411 um2 against 11,600 um2.
+The hand-off views of these layouts were not built, and no release bars were
+applied.

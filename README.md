@@ -18,7 +18,7 @@ patch that make applies to a copy.
 | low-power stepping | `fde_lp` | the production function at the production clock in a layout of its own, in the same outline and pins, with each macro port's clock gated by its enable (107.4 mW on the workload against 130.5 mW) |
 | its metal revision | `fde_lp_metal` | the stepping changed in metal alone with 19 of its spare cells and wires on M4 and below, so that a write to a read-only register is answered with `apb_slverr` (`ID` reads 0x46444533) |
 | square derivative | `fde_square` | the metal revision's function in a square slot of 201.96 um a side with every pin on the west edge, laid out anew with its macros in two rows |
-| its revision B | `fde_square_b` | the square's netlist, outline and pins laid out again to win back the area and power of its buffers (105.3 mW against 109.3 mW, 11,384 um2 of cells against 12,340) |
+| its revision B | `fde_square_b` | the square's netlist, outline and pins laid out again to win back the area and power of its buffers (106.4 mW against 108.8 mW, 11,411 um2 of cells against 12,104) |
 
 Square derivative (macros in a north and a south row, pins on the west edge):
 
@@ -35,25 +35,25 @@ figures are estimates.
 | latency, last bin offered to last soft symbol | 4,600 cycles | 4,444 worst, 4,164 at full load | same RTL | 4,444 worst, 4,164 at full load, bench at 0.8 ns | 4,164 at full load, production bench | 4,164 at full load, metal bench | 4,164 at full load, metal bench | 4,164 at full load, metal bench | bench, all runs; model search 4,460 |
 | soft symbols against the model | bit-exact | 12 of 12 runs on RTL and netlists | 12 of 12 runs of the patched bench on the patched RTL and netlists | 12 of 12 runs of the patched bench at 0.8 ns on the patched RTL and netlists | 12 of 12 runs of the production bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | 12 of 12 runs of the metal bench on its RTL and netlists | bench, gatesim |
 | registers of the revision | interface note, Revisions | `ID` 0x46444531, energies kept across `CLEAR` | `ID` 0x46444532, energies zeroed by `CLEAR`, the clear winning a meet at one edge | as production | as production | `ID` 0x46444533, `apb_slverr` on writes to read-only registers | as metal revision | as square derivative | bench `registers`, `reset_clk`, `reset_apb` |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 888.8 ps (grade 800 ps) | +29.4 ps | +29.4 ps | +24.4 ps | +25.6 ps | +25.6 ps | +25.8 ps | +21.0 ps | slack |
-| hold at SS, FF; 5 ps (base) and 10 ps (production, grade) uncertainty | 0 | +19.3 ps, +1.7 ps | +19.4 ps, +3.2 ps | +24.9 ps, +8.8 ps | +23.5 ps, +8.0 ps | +23.5 ps, +5.2 ps | +27.9 ps, +9.6 ps (shift at FF +7.0 ps) | +23.1 ps, +9.5 ps (shift at FF +9.5 ps) | slack |
-| port budgets | 356 ps, coefficients 400 ps (grade 320 ps, 360 ps); APB 2.5 ns | met | met | met | met | met | met; tightest `coef_valid` +49.5 ps at SS | met | slack |
-| max transition, clock nets included | 100 ps (base), 75 ps (production, grade) | met (worst 80.7 ps) | met (worst 71.6 ps) | met (worst 63.9 ps) | met (worst 59.7 ps) | met (worst 59.7 ps; the ECO's nets 61.6 ps at most in its own extraction) | met (worst 69.6 ps) | met (worst 65.1 ps) | electrical |
-| SLVT cells | 35% at most | 10.3% | 10.3% | 15.1% | 13.9% | 13.9% | 11.1% | 15.2% | `make cell-report`, `make grade-cells` |
-| hold buffers | 10% of cell area at most | 2.3% | 2.3% | 2.5% | 2.5% | 2.5% | 2.5% | 2.4% | `make cell-report`, `make grade-cells` |
-| outline | 2:1 at 54% (square derivative 1:1, 40,801 um2 at most) | 285.66 x 142.83 um; floorplan 54.1% (layout 59.0%) | the base's, frozen | the base's; floorplan 54.2% (layout 61.3%) | the base's; floorplan 54.1% (layout 61.2%) | the stepping's, frozen | 201.96 x 201.96 um, 1:1, 40,788 um2 (goal 40,801); floorplan 54.1% (layout 61.7%) | the square's, frozen; floorplan 54.1% (layout 59.3%) | `make cell-report`, goals, frozen |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 25 ps | 888.8 ps (grade 800 ps) | +29.4 ps | +29.4 ps | +24.4 ps | +25.6 ps | +25.6 ps | +28.0 ps | +24.5 ps | slack |
+| hold at SS, FF; 5 ps (base) and 10 ps (production, grade) uncertainty | 0 | +19.3 ps, +1.7 ps | +19.4 ps, +3.2 ps | +24.9 ps, +8.8 ps | +23.5 ps, +8.0 ps | +23.5 ps, +5.2 ps | +24.3 ps, +8.5 ps | +22.0 ps, +8.8 ps | slack |
+| port budgets | 356 ps, coefficients 400 ps (grade 320 ps, 360 ps); APB 2.5 ns | met | met | met | met | met | met | met | slack |
+| max transition, clock nets included | 100 ps (base), 75 ps (production, grade) | met (worst 80.7 ps) | met (worst 71.6 ps) | met (worst 63.9 ps) | met (worst 59.7 ps) | met (worst 59.7 ps; the ECO's nets 61.6 ps at most in its own extraction) | met (worst 59.3 ps) | met (worst 72.3 ps) | electrical |
+| SLVT cells | 35% at most | 10.3% | 10.3% | 15.1% | 13.9% | 13.9% | 13.9% | 20.8% | `make cell-report`, `make grade-cells` |
+| hold buffers | 10% of cell area at most | 2.3% | 2.3% | 2.5% | 2.5% | 2.5% | 2.4% | 2.1% | `make cell-report`, `make grade-cells` |
+| outline | 2:1 at 54% (square derivative 1:1, 40,801 um2 at most) | 285.66 x 142.83 um; floorplan 54.1% (layout 59.0%) | the base's, frozen | the base's; floorplan 54.2% (layout 61.3%) | the base's; floorplan 54.1% (layout 61.2%) | the stepping's, frozen | 201.96 x 201.96 um, 1:1, 40,788 um2 (goal 40,801); floorplan 54.1% (layout 61.1%) | the square's, frozen; floorplan 54.1% (layout 59.4%) | `make cell-report`, goals, frozen |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the ECO's wires on M2 to M4 | M2 to M7 | M2 to M7 | routing |
-| static IR drop | 2% a rail | 1.14% | 1.14% | 1.25% at the grade's power | 1.07% | 1.07% | 1.00% | 1.00% | ir |
+| static IR drop | 2% a rail | 1.14% | 1.14% | 1.25% at the grade's power | 1.07% | 1.07% | 1.02% | 1.01% | ir |
 | pins | south edge, spine order (square derivative: west edge) | met | frozen | the base's, pin for pin | the base's, pin for pin | the stepping's, frozen | all on the west edge, grouped by where each bus goes | the square's, frozen | `make check-floorplan`, frozen |
 | scan | full scan, 16 chains | 16 chains shift their pattern | 16 chains shift their pattern; both ECOs proved with scan | 16 chains shift their pattern | 16 chains shift their pattern; 120 spare flops out of scan | 16 chains shift their pattern; no scan pin touched | 16 chains shift their pattern; 112 spare flops out of scan | 16 chains shift their pattern | `make scan-shift`, `make function-scan-shift`, `make grade-scan-shift`, `make eco-equivalence`, `make function-scope` |
 | DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean | drc, lvs |
 | equivalence | proved | placed netlist = RTL; final = synthesized | final = patched RTL (synthesized, and as RTL); timing ECO = base's final; functional ECO = release 1.0's production netlist except the 126 intended points | placed netlist = patched RTL; final = its synthesis at 0.8 ns | placed netlist = its RTL; final = its synthesis; its RTL with the new gates held open = the production RTL (each synthesized, each netlist against its RTL, the two netlists against each other both ways) | final = its patched RTL (synthesized, and as RTL); only the error and `ID` bit 0 differ from the stepping's netlist | final = its synthesis from the metal revision's RTL (and as RTL); placed netlist = that RTL (CI) | final = the square's synthesis (and as RTL); placed netlist = the metal revision's RTL (CI) | equiv, rtl, `make eco-equivalence`, `make function-scope`, `make grade-equivalence`, `make lp-open-equivalence` |
 | ECO: cells moved | 3% of placed cells at most | - | timing ECO 0 of 87,845 (4 added, 3 resized); functional ECO 0 of 87,849 (3 added, 1 resized, 10 nets routed again) | - (laid out anew) | - (laid out anew) | 0 added, moved, resized or removed; 19 spares rewired, 38 nets routed again, 378.3 um of wire | - (laid out anew) | - (laid out anew) | `make eco-moved`, `make function-moved`, frozen |
 | ECO: tree, macros, pins, grid | frozen | - | unchanged | - | - | base layers, fill, tree, pins and every wire and via from V4 up unchanged | - | - (macros at the square's places, north row upright) | frozen, `make eco-unchanged` |
-| clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 26.7 ps; SRAM pins 318.7 to 346.3 ps against registers 289.0 to 315.7 ps (SS) | 26.7 ps; as base | 18.8 ps; SRAM pins 324.7 to 344.0 ps against registers 307.4 to 326.2 ps (SS) | 27.0 ps; SRAM pins 298.8 to 326.9 ps against registers 283.1 to 310.1 ps (SS) | the stepping's tree: 27.0 ps; SRAM pins 298.8 to 326.9 ps | 29.2 ps (aim 25 ps, best 24.1 ps in a layout that missed the SRAM window); SRAM pins 289.1 to 313.3 ps against registers 271.0 to 300.2 ps (SS) | 19.0 ps; SRAM pins 294.0 to 323.8 ps against registers 290.8 to 309.8 ps (SS) | `make clock-report`, `make grade-clocks` |
-| size | about 50,000 cells | 59,465 synthesized, 87,845 placed | 87,852 placed (the patched RTL synthesizes to 59,251) | 59,728 synthesized, 95,845 placed | 59,528 synthesized, 99,200 placed logic cells | the stepping's 99,200 placed logic cells | 59,658 synthesized, 98,397 placed logic cells | the square's 59,658 synthesized, 81,315 placed logic cells | size, placement |
+| clock skew at the registers, SRAM clock lag | 5% of the period (44.4 ps, grade 40 ps); SRAMs 0 to 40 ps late | 26.7 ps; SRAM pins 318.7 to 346.3 ps against registers 289.0 to 315.7 ps (SS) | 26.7 ps; as base | 18.8 ps; SRAM pins 324.7 to 344.0 ps against registers 307.4 to 326.2 ps (SS) | 27.0 ps; SRAM pins 298.8 to 326.9 ps against registers 283.1 to 310.1 ps (SS) | the stepping's tree: 27.0 ps; SRAM pins 298.8 to 326.9 ps | 23.8 ps (aim 25 ps); SRAM pins 317.9 to 343.9 ps against registers 301.6 to 325.4 ps (SS) | 21.0 ps; SRAM pins 329.4 to 354.2 ps against registers 312.3 to 333.4 ps (SS) | `make clock-report`, `make grade-clocks` |
+| size | about 50,000 cells | 59,465 synthesized, 87,845 placed | 87,852 placed (the patched RTL synthesizes to 59,251) | 59,728 synthesized, 95,845 placed | 59,528 synthesized, 99,200 placed logic cells | the stepping's 99,200 placed logic cells | 59,980 synthesized, 98,418 placed logic cells | the square's 59,980 synthesized, 80,116 placed logic cells | size, placement |
 | coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.2% branches; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench at 0.8 ns: 99.8%, 99.2%; 26 of 30, 16 of 20 | its RTL and the production bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | patched RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | metal RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | metal RTL and bench: 99.8%, 99.2%; 26 of 30, 16 of 20 | coverage, mutants |
-| power, workload at TT (estimate) | none | 130.5 mW | 130.5 mW | 142.9 mW at 1.25 GHz | **107.4 mW** (limit 110) | 107.4 mW (limit 110) | **109.3 mW** (goal 110) | **105.3 mW** (goal 107) | power |
+| power, workload at TT (estimate) | none | 130.5 mW | 130.5 mW | 142.9 mW at 1.25 GHz | **107.4 mW** (limit 110) | 107.4 mW (limit 110) | **108.8 mW** (goal 110) | **106.4 mW** (goal 107) | power |
 
 The size target of about 50,000 cells is the requirements' estimate, and the
 locked limit is a ceiling. The two radix-2^2 transforms take about 42,000
@@ -69,8 +69,12 @@ production revision and the speed grade by `make signoff` at 149ca23, which
 ended with SIGNOFF PASS `fde`, `fde_eco` and `fde_1250` and every own check
 passing; the low-power stepping, its metal revision, the square derivative
 and its revision B by `make signoff-lp signoff-metal signoff-square
-signoff-square-b` at 858b145, RESULT_LATER. No commit between the two
-changes an input of the first three levels. The production revision is now
+signoff-square-b` at 858b145, which ended with SIGNOFF PASS `fde_lp_metal`,
+`fde_square` and `fde_square_b` and every own check passing. There `fde_lp`
+failed only its frozen check, which found no base DEF, and passed in full
+once the base was built in that checkout (`signoff-lp` now builds it). No
+commit between the two changes an input of the first three levels, and the
+base built in both checkouts is byte-equal. The production revision is now
 signed off under its own locked limits (`signoff/fde_eco.limits.toml`).
 `signoff/pending` is empty. The hand-off views of these layouts were not
 built or checked, and no release was made from them.
@@ -93,9 +97,9 @@ Open now:
 - low-power stepping's open-gate equivalence proved through synthesized
   netlists (design review, L4)
 - square derivative's unregistered handshake ports (design review, Q3)
-- revision B's shift-mode hold not read before sign-off, and a power
-  recovery step whose margin handling was not confirmed (design review, V1,
-  V2 and V6)
+- revision B at 106.4 mW against its goal of 107 mW, its shift-mode hold not
+  read before sign-off, and a power recovery step whose margin handling was
+  not confirmed (design review, V1, V2 and V6)
 
 ## Layout of the repository
 
@@ -131,7 +135,7 @@ several chains read, and fails when a patch does not apply. The other steps
 run in six chains side by side, each on twelve cores given by `taskset`, and
 on a machine with fewer cores it stops at once. It prints each step's log in
 order and ends with a line `ci: N passed, N failed`. On a clean clone with an
-empty HOME it took 825 s for 38 steps at commit 858b145, beside a sign-off
+empty HOME it took 910 s for 38 steps at commit 060070d, beside a sign-off
 run on the machine.
 
 | chain | steps |
