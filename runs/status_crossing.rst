@@ -203,5 +203,9 @@ The base's hold at FF (+1.7 ps, on ``spec_data[17]`` into its input register)
 is the thinnest figure, and the production ECO's hold repair took it to
 +3.2 ps under the 10 ps uncertainty. Revision B keeps its goals with less
 room than before: 106.4 mW against 107 mW and 11,411 um2 against 11,600 um2.
-The hand-off views of these layouts were not built, and no release bars were
-applied.
+In the second checkout ``make handoff-all`` stopped at the production
+revision, whose folder ``build/production`` only the production sources
+target makes (``cp: cannot create regular file
+'build/production/fde_production.gds'``). After ``make production-sources``
+it built the views of all seven levels, and each set's check passed. No
+release bars were applied.

@@ -76,8 +76,10 @@ once the base was built in that checkout (`signoff-lp` now builds it). No
 commit between the two changes an input of the first three levels, and the
 base built in both checkouts is byte-equal. The production revision is now
 signed off under its own locked limits (`signoff/fde_eco.limits.toml`).
-`signoff/pending` is empty. The hand-off views of these layouts were not
-built or checked, and no release was made from them.
+`signoff/pending` is empty. `make handoff-all` in the second checkout, once
+`make production-sources` had made the production revision's folder that it
+does not make itself, built and checked the hand-off views of all seven. No
+release was made from these layouts.
 
 Release 1.6 is commit 53014ee (runs/release_1_6.rst), the last release. Its
 layouts carry the two status crossing faults (design review, C1 and C2).
@@ -92,6 +94,9 @@ Open now:
   sent is merged with it even where that one has acted (design review, C4);
   the interface note states it, and no test covers it
 - base at +1.7 ps of hold at FF, and the production revision at +3.2 ps
+- `make handoff-all` on a checkout where the production sources were not
+  made stops at the production revision until `make production-sources` has
+  run
 - the bench itself is locked, so the long `preset_n` holds run on a patched
   copy (`make preset-bench`), on the base's RTL alone
 - low-power stepping's open-gate equivalence proved through synthesized
